@@ -15,8 +15,8 @@ PYTHON := python3
 LEVELS := fulmar_shard fulmar_em
 
 # stages after synthesis, in order; stage S of level L runs flow/L/S.tcl
-STAGES_fulmar_shard := floorplan scan pdn place detail stitch
-STAGES_fulmar_em := floorplan scan pdn place detail
+STAGES_fulmar_shard := floorplan scan pdn place detail cts stitch
+STAGES_fulmar_em := floorplan scan pdn place detail cts stitch
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),synth-$(level) $(if $(STAGES_$(level)),$(lastword $(STAGES_$(level)))-$(level)))

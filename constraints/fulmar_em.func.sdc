@@ -33,12 +33,15 @@ set register_outputs [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$cfg_clock -max 4000 $register_outputs
 set_output_delay {*}$cfg_clock -min 0 $register_outputs
 
-# scan ports keep the shift mode's budget; chain 8 is the cfg_clk domain
+# Scan ports; chain 8 is the cfg_clk domain. Once the chains are stitched,
+# scan_in reaches a flop's scan input and scan_out leaves a chain's last flop,
+# and both paths exist at the functional clock too: the core_clk chains take
+# the lookup ports' budget here, and 2000 ps in the shift mode.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max 2000 $core_scan_inputs
+set_input_delay {*}$core_clock -max 425 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 2000 $core_scan_outputs
+set_output_delay {*}$core_clock -max 425 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_input_delay {*}$cfg_clock -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_clock -min 0 [get_ports {scan_in[8]}]

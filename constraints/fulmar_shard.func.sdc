@@ -36,10 +36,12 @@ set budget_outputs [get_ports {rq_credit* rs0_* rs1_* rb_done rb_status* rb_rdat
 set_output_delay {*}$core_clock -max 435 $budget_outputs
 set_output_delay {*}$core_clock -min 0 $budget_outputs
 
-# scan ports keep the shift mode's budget
-set_input_delay {*}$core_clock -max 4000 [get_ports scan_in*]
+# Scan ports take the functional budgets here: once the chains are stitched,
+# scan_in reaches a flop's scan input and scan_out leaves a flop, and both
+# paths exist at the functional clock too. The shift mode gives them 4000 ps.
+set_input_delay {*}$core_clock -max 470 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 435 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # on-chip variation

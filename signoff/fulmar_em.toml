@@ -56,9 +56,20 @@ load_ff = 5.0
 # Scan runs at 10 ns; the pins take 2 ns of it.
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# In the functional mode the stitched chains are paths at the functional
+# clock too: the core_clk chains' ports take the lookup ports' budget in the
+# constraints, and chain 8's, on cfg_clk, 2 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -56,9 +56,19 @@ driver = "BUFx2_ASAP7_75t_R"
 # Scan runs at 10 ns; the top's pins and buffer tree take up to 4 ns.
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# In the functional mode scan ports take the other ports' budgets, since the
+# stitched chains are paths at the functional clock too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.435]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

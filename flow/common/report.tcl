@@ -26,6 +26,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 estimate_parasitics -placement
 set wns [format %.1f [sta::worst_slack -max -scene slow]]
 set tns [format %.1f [sta::total_negative_slack -max -scene slow]]
+set hold [format %.1f [sta::worst_slack -min -scene fast]]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $reports/${stage}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
@@ -39,7 +40,8 @@ foreach line [list \
   [format "core %.1f x %.1f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]] \
   [format "utilization %.2f%%" [expr {100.0 * $used / $core_area}]] \
   "setup wns slow $wns ps" \
-  "setup tns slow $tns ps"] {
+  "setup tns slow $tns ps" \
+  "hold wns fast $hold ps"] {
   puts $line
   puts $summary $line
 }

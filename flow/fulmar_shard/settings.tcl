@@ -26,5 +26,24 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 
-# scan
+# scan: chains walk the clock tree's leaves, in bands of leaf_band um, and
+# each leaf's flops in bands of one row pair (flop_band um)
 set scan_chains 2
+set leaf_band 20.0
+set flop_band 0.54
+
+# clock tree: LVT buffers, wires estimated on M5 where the trunk runs
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_rc_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set signal_rc_layer M3
+
+# repair margins in ps: the top's flat timing reads hold inside a partition
+# a few ps worse than the partition alone
+set setup_margin 5
+set hold_margin 10
+
+# Scan inputs join neighbours on different clock branches, so hold repair
+# takes more buffers than the stock ceiling of 20% of the cells allows.
+set hold_buffer_percent 30

@@ -1,0 +1,104 @@
+# Clock tree helpers shared by both levels.
+#
+# The tree builder puts macros' clock pins on a macro tree of their own,
+# which clocks them well ahead of the registers around them. Their clock pins
+# are taken off before the tree is built and hung on the nearest leaf of the
+# register tree after it, so a memory is clocked with its neighbours.
+
+# Macro clock pins (pins of a block master that Liberty calls a clock), with
+# their nets, taken off their nets: {iterm net} pairs.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || ![sta::is_clock $pin]} continue
+      $iterm disconnect
+      lappend detached [list $iterm $net]
+    }
+  }
+  puts "clock tree: [llength $detached] macro clock pins taken off before the tree"
+  return $detached
+}
+
+# The nets of the tree built below a root net: each clock buffer's output
+# net, found by walking down from the root through buffers and inverters.
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A net's leaf loads: the clock pins of cells that are not buffers or inverters
+proc leaf_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $name] && ![string match INV* $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each detached pin joins the leaf net below its old net whose driver stands
+# nearest to it. A net without a built tree takes the pin back as it was.
+proc attach_macro_clocks {detached} {
+  foreach pair $detached {
+    lassign $pair iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best $root
+    set best_distance inf
+    foreach net [tree_nets $root] {
+      if {$net eq $root || [leaf_count $net] == 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts [format "clock tree: %s/%s on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
+  }
+}
+
+# Spread of the registers' clock arrivals at each corner, in ps
+proc report_register_latency {label} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $latencies {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+    dict for {corner values} $times {
+      set values [lsort -real $values]
+      puts [format "%s: %s at %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps" $label $clock $corner \
+        [llength $values] [expr {[lindex $values 0] * 1e12}] [expr {[lindex $values end] * 1e12}] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]]
+    }
+  }
+}
