@@ -10,12 +10,16 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 THREADS := 4
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# detailed routing takes most of a level's run time
+THREADS_droute := 8
+threads = $(or $(THREADS_$(1)),$(THREADS))
 PYTHON := python3
 
 LEVELS := fulmar_shard fulmar_em
 
 # stages after synthesis, in order; stage S of level L runs flow/L/S.tcl
-STAGES_fulmar_shard := floorplan scan pdn place detail cts stitch
+STAGES_fulmar_shard := floorplan scan pdn place detail cts stitch groute droute finish
 STAGES_fulmar_em := floorplan scan pdn place detail cts stitch
 
 .PHONY: all
@@ -64,13 +68,13 @@ sourced = $(shell sed -n 's/^source \(flow\/[^ ]*\|scripts\/[^ ]*\).*/\1/p' flow
 # OpenROAD stages: level, number, stage, previous database's name
 define stage
 $(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4:.odb=.md5) FORCE
-	@flow/common/stamp.sh $$@ 'threads=$(THREADS)' $$< \
+	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3))' $$< \
 	  $(sort flow/common/libraries.tcl $(call helpers,$(1)) $(call sourced,$(1),$(3))) flow/$(1)/$(3).tcl $(call sdc,$(1))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).md5 | $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_INPUT=$(BUILD)/$(1)/$(4) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
-	  $(OPENROAD) flow/$(1)/$(3).tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	  openroad -no_init -no_splash -threads $(call threads,$(3)) -exit flow/$(1)/$(3).tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(2)_$(3).log; exit 1; }
 
 .PHONY: $(3)-$(1)
@@ -81,10 +85,39 @@ stage_file = $(if $(filter 1,$(2)),1_synth.odb,$(2)_$(call stage_name,$(1),$(she
 $(foreach level,$(LEVELS),$(foreach n,$(shell seq 1 $(words $(STAGES_$(level)))),\
   $(eval $(call stage,$(level),$(shell expr $(n) + 1),$(call stage_name,$(level),$(n)),$(call stage_file,$(level),$(n))))))
 
+# Final database, DEF and GDS of each level, from its last stage. The GDS
+# merges the kit's cell layouts (and at the top the partition's GDS) into the
+# DEF; the memories have no layout of their own.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+last_stage = $(BUILD)/$(1)/$(shell expr $(words $(STAGES_$(1))) + 1)_$(lastword $(STAGES_$(1)))
+LEFS_common := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_common := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_fulmar_em := $(BUILD)/fulmar_shard/views/fulmar_shard.lef
+GDS_fulmar_em := $(BUILD)/fulmar_shard/final.gds
+
+define final
+$(BUILD)/$(1)/final.odb: $(call last_stage,$(1)).odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.gds: $(call last_stage,$(1)).odb $(GDS_$(1))
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(LEFS_common) $(LEFS_$(1)) --reference-dir $(BUILD)/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(call last_stage,$(1)).def \
+	  -rd in_files="$(GDS_common) $(GDS_$(1))" -rd seal_file="" -rd out_file=$$@.tmp \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	mv $$@.tmp $$@
+
+.PHONY: final-$(1)
+final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call final,$(level))))
+
 # Partition views for the top: the abstract and one timing model per corner,
 # each corner in a session of its own, from the partition's last database
 SHARD_SOURCE := $(BUILD)/fulmar_shard/$(shell expr $(words $(STAGES_fulmar_shard)) + 1)_$(lastword $(STAGES_fulmar_shard)).odb
-SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef _slow.lib _fast.lib _typical.lib)
+SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef)
 
 $(BUILD)/fulmar_shard/views.md5: $(SHARD_SOURCE:.odb=.md5) FORCE
 	@flow/common/stamp.sh $@ 'threads=$(THREADS)' $< flow/common/views.tcl $(call sdc,fulmar_shard)
@@ -137,7 +170,7 @@ ci-early: $(SHARD_GLOBAL) $(BUILD)/fulmar_em/synth.v
 # function checks of each level: lock, design, bench and mutants
 .PHONY: ci
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function_$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function_$* -j $(THREADS)
 
 # Four-state reset simulation in Icarus. Plain Icarus rejects some of the
 # RTL's constructs, so Yosys elaborates it first.
@@ -155,8 +188,33 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-fulmar_shard ci-function-fulmar_em ci-flow
 	$(MAKE) --no-print-directory ci-early four-state
 
+# Sign-off of both levels from their final databases, the partition first,
+# since the top's check of levels reads the partition's run. The project's
+# own checks follow. Every step runs; the target fails if any of them did.
+OWN_CHECKS := check-floorplan-fulmar_shard check-floorplan-fulmar_em vt-share-final-fulmar_shard vt-share-final-fulmar_em \
+  scan-sim-fulmar_shard scan-sim-fulmar_em four-state flat-timing
+
+.PHONY: signoff signoff-fulmar_shard signoff-fulmar_em own-checks
+signoff-%: final-%
+	signoff run signoff/$*.toml -j 8
+
+signoff: final-fulmar_shard final-fulmar_em
+	status=0; \
+	$(MAKE) --no-print-directory signoff-fulmar_shard || status=1; \
+	$(MAKE) --no-print-directory signoff-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+vt-share-final-%: $(BUILD)/%/final.odb
+	$(OPENROAD) -db $< scripts/vt_share.tcl
+
+check-floorplan-fulmar_em: $(BUILD)/fulmar_em/final.odb
+	$(OPENROAD) -db $< scripts/check_floorplan.tcl
+
 # layout pictures, drawn from a level's last database
-PICTURE_fulmar_shard := $(SHARD_PLACED)
+PICTURE_fulmar_shard := $(BUILD)/fulmar_shard/final.odb
 PICTURE_LEFS_fulmar_em := $(BUILD)/fulmar_shard/views/fulmar_shard.lef
 picture-%:
 	mkdir -p $(BUILD)/pictures

@@ -47,21 +47,20 @@ proc tree_nets {root} {
   return $nets
 }
 
-# A net's leaf loads: the clock pins of cells that are not buffers or inverters
-proc leaf_count {net} {
+# A net's flop loads. Leaves that feed clock gates run a gated branch's depth
+# ahead of the flops, so a memory hung there is clocked 100 ps early.
+proc flop_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [[[$iterm getInst] getMaster] getName]
-    if {![string match BUF* $name] && ![string match INV* $name]} {
+    if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
       incr count
     }
   }
   return $count
 }
 
-# Each detached pin joins the leaf net below its old net whose driver stands
-# nearest to it. A net without a built tree takes the pin back as it was.
+# Each detached pin joins the flops' leaf net below its old net whose driver
+# stands nearest to it. A net without a built tree takes the pin back as it was.
 proc attach_macro_clocks {detached} {
   foreach pair $detached {
     lassign $pair iterm root
@@ -69,7 +68,7 @@ proc attach_macro_clocks {detached} {
     set best $root
     set best_distance inf
     foreach net [tree_nets $root] {
-      if {$net eq $root || [leaf_count $net] == 0} continue
+      if {$net eq $root || [flop_count $net] == 0} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] dx dy

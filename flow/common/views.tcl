@@ -53,10 +53,19 @@ set_clock_latency -source 0 [all_clocks]
 
 set design [$block getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+if {$routed} {
+  write_spef $views/${design}_$corner.spef
+}
 puts "timing model $corner: clock tree [expr {$::clock_tree_built ? "built" : "ideal"}], parasitics [expr {$routed ? "extracted" : "estimated"}]"
 
-# The abstract is the same at every corner; the slow session writes it.
+# The abstract, netlist and constraints are the same at every corner; the
+# slow session writes them.
 if {$corner eq "slow"} {
+  write_verilog -remove_cells {TAPCELL* FILLER*} $views/$design.v
+  foreach mode {func shift} {
+    file copy -force constraints/$design.$mode.sdc $views/$design.$mode.sdc
+  }
+
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   # The rails on the partition's south and north edges stand half outside it,

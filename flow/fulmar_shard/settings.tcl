@@ -47,3 +47,7 @@ set hold_margin 10
 # Scan inputs join neighbours on different clock branches, so hold repair
 # takes more buffers than the stock ceiling of 20% of the cells allows.
 set hold_buffer_percent 30
+
+# routing: the placement's layer adjustment, and repair rounds on global routes
+set route_adjustment 0.25
+set route_repair_rounds 4
