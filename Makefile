@@ -20,7 +20,7 @@ LEVELS := fulmar_shard fulmar_em
 
 # stages after synthesis, in order; stage S of level L runs flow/L/S.tcl
 STAGES_fulmar_shard := floorplan scan pdn place detail cts stitch groute droute finish
-STAGES_fulmar_em := floorplan scan pdn place detail cts stitch
+STAGES_fulmar_em := floorplan scan pdn place detail cts stitch groute droute finish
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),synth-$(level) $(if $(STAGES_$(level)),$(lastword $(STAGES_$(level)))-$(level)))
@@ -65,10 +65,13 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 helpers = $(filter-out $(addprefix flow/$(1)/,$(addsuffix .tcl,$(STAGES_$(1)))),$(wildcard flow/$(1)/*.tcl))
 sourced = $(shell sed -n 's/^source \(flow\/[^ ]*\|scripts\/[^ ]*\).*/\1/p' flow/$(1)/$(2).tcl)
 
+# The top's stages read the partition's views as well.
+STAGE_INPUTS_fulmar_em := $(BUILD)/fulmar_shard/views.md5
+
 # OpenROAD stages: level, number, stage, previous database's name
 define stage
-$(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4:.odb=.md5) FORCE
-	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3))' $$< \
+$(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4:.odb=.md5) $(STAGE_INPUTS_$(1)) FORCE
+	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3))' $$< $(STAGE_INPUTS_$(1)) \
 	  $(sort flow/common/libraries.tcl $(call helpers,$(1)) $(call sourced,$(1),$(3))) flow/$(1)/$(3).tcl $(call sdc,$(1))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).md5 | $(BUILD)/$(1)/$(4)
@@ -212,6 +215,12 @@ vt-share-final-%: $(BUILD)/%/final.odb
 
 check-floorplan-fulmar_em: $(BUILD)/fulmar_em/final.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl
+
+# Flat timing of both levels' final netlists and parasitics from their
+# sign-off runs, at every corner and in both modes
+.PHONY: flat-timing
+flat-timing:
+	bash scripts/flat_timing.sh
 
 # layout pictures, drawn from a level's last database
 PICTURE_fulmar_shard := $(BUILD)/fulmar_shard/final.odb

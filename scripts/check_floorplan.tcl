@@ -339,6 +339,123 @@ if {$stitched == 0} {
   fail "$starts scan chains start at scan_in, target [dict get $target chains]"
 }
 
+# ---------------------------------------------------------------------------
+# Pin order
+
+# Partition: every bus's bits in index order along their edge, either way,
+# since the mirrored copies reverse it. Top: the lookup ports' pins in
+# pipeline order from the north end of the west edge, port by port.
+set order_targets {
+  fulmar_shard {
+    buses *
+  }
+  fulmar_em {
+    bands {west {lk0_* lk1_* lk2_* lk3_*}}
+  }
+}
+set order_target [expr {[dict exists $order_targets $level] ? [dict get $order_targets $level] : {}}]
+
+# the centre of a pin's first shape, and its edge
+proc pin_place {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [side $box]
+      if {$edge in {north south}} {
+        return [list $edge [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+      }
+      return [list $edge [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return {}
+}
+
+# length of the longest strictly rising run of positions, not necessarily adjacent
+proc longest_rising {positions} {
+  set tails {}
+  foreach position $positions {
+    set low 0
+    set high [llength $tails]
+    while {$low < $high} {
+      set middle [expr {($low + $high) / 2}]
+      if {[lindex $tails $middle] < $position} {
+        set low [expr {$middle + 1}]
+      } else {
+        set high $middle
+      }
+    }
+    if {$low == [llength $tails]} {
+      lappend tails $position
+    } else {
+      lset tails $low $position
+    }
+  }
+  return [llength $tails]
+}
+
+if {[dict exists $order_target buses]} {
+  set buses [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus index]} continue
+    if {![string match [dict get $order_target buses] $bus]} continue
+    set place [pin_place $bterm]
+    if {![llength $place]} continue
+    dict lappend buses $bus [list $index {*}$place]
+  }
+  set ordered_buses 0
+  set bits 0
+  set misplaced_bits 0
+  dict for {bus members} $buses {
+    set members [lsort -integer -index 0 $members]
+    set edges [lsort -unique [lmap member $members { lindex $member 1 }]]
+    set positions [lmap member $members { lindex $member 2 }]
+    set width [llength $members]
+    incr bits $width
+    if {[llength $edges] > 1} {
+      fail "bus $bus lies on the [join $edges { and }] edges"
+      incr misplaced_bits $width
+      continue
+    }
+    set in_order [expr {max([longest_rising $positions], [longest_rising [lmap position $positions { expr {-$position} }]])}]
+    if {$in_order == $width} {
+      incr ordered_buses
+      continue
+    }
+    incr misplaced_bits [expr {$width - $in_order}]
+    fail "bus $bus: [expr {$width - $in_order}] of $width bits out of index order along the $edges edge"
+  }
+  puts "pin order: $ordered_buses of [dict size $buses] buses in index order, $misplaced_bits of $bits bits out of order"
+}
+
+if {[dict exists $order_target bands]} {
+  lassign [dict get $order_target bands] band_edge patterns
+  set previous ""
+  foreach pattern $patterns {
+    set positions {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      set place [pin_place $bterm]
+      if {[llength $place] && [lindex $place 0] eq $band_edge} {
+        lappend positions [lindex $place 1]
+      }
+    }
+    if {![llength $positions]} {
+      fail "no $pattern pin on the $band_edge edge"
+      continue
+    }
+    set north [tcl::mathfunc::max {*}$positions]
+    set south [tcl::mathfunc::min {*}$positions]
+    puts [format "pin order: %s %d pins from %.3f to %.3f um" $pattern [llength $positions] $north $south]
+    if {$previous ne ""} {
+      lassign $previous previous_pattern previous_south
+      if {$north >= $previous_south} {
+        fail [format "%s pins reach up to %.3f um, above the southmost %s pin at %.3f um" \
+          $pattern $north $previous_pattern $previous_south]
+      }
+    }
+    set previous [list $pattern $south]
+  }
+}
+
 if {[llength $failures]} {
   error "check_floorplan: $level misses [llength $failures] floorplan or scan targets"
 }

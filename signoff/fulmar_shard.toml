@@ -1,10 +1,14 @@
 include = "signoff/fulmar_shard.limits.toml"
 design = "designs/fulmar_shard.json"
 
+# the build folder; a snapshot elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/fulmar_shard/synth.v"
-odb = "build/fulmar_shard/final.odb"
-gds = "build/fulmar_shard/final.gds"
+synth = "$build/fulmar_shard/synth.v"
+odb = "$build/fulmar_shard/final.odb"
+gds = "$build/fulmar_shard/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
