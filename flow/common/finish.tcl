@@ -5,7 +5,8 @@ set reports $::env(FLOW_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Fillers only: decap cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# each Vt flavour fills beside cells of its own implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
