@@ -222,6 +222,12 @@ check-floorplan-fulmar_em: $(BUILD)/fulmar_em/final.odb
 flat-timing:
 	bash scripts/flat_timing.sh
 
+# Global-route congestion picture of the top, from its global-route stage's map
+congestion-picture-%:
+	mkdir -p $(BUILD)/pictures
+	klayout -zz -r scripts/congestion_picture.py -rd input=$(BUILD)/$*/reports/$(shell expr $(words $(filter-out droute finish,$(STAGES_$*))) + 1)_groute_congestion.map \
+	  -rd output=$(BUILD)/pictures/$*_congestion.png -rd caption=$(BUILD)/pictures/$*_congestion.txt
+
 # layout pictures, drawn from a level's last database
 PICTURE_fulmar_shard := $(BUILD)/fulmar_shard/final.odb
 PICTURE_LEFS_fulmar_em := $(BUILD)/fulmar_shard/views/fulmar_shard.lef
