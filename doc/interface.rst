@@ -112,8 +112,11 @@ its response. Without contention the response is valid 12 cycles after the
 edge that took the request (the first edge at which ``lkp_rsp_valid`` is seen
 high is 12 edges later).
 
-``lkp_req_ready`` is low during a core reset and until table initialization
-has finished, and ``lkp_rsp_valid`` is low then too. Requests taken before a
+``lkp_req_ready`` is low from the seventh ``core_clk`` edge of a core reset,
+when the synchronized reset has reached the ports, until table initialization
+has finished, and ``lkp_rsp_valid`` is low then too. Before that edge both
+show registers that the reset has not cleared yet, which after power-up can
+hold any value. Requests taken before a
 core reset get no response.
 
 A response is held stable while ``lkp_rsp_valid`` is high and

@@ -213,6 +213,7 @@ module fulmar_em
     ) u_landing (
       .clk           (core_clk),
       .rst_n         (top_rst_n),
+      .pin_rst_n     (core_rst_n),
       .scan_en       (scan_en),
       .result_valid  (result_valid[p/2]),
       .result_port   (result_port[p/2]),
@@ -246,6 +247,7 @@ module fulmar_em
   fulmar_route u_route (
     .clk            (core_clk),
     .rst_n          (top_rst_n),
+    .pin_rst_n      (core_rst_n),
     .hashed_valid   (hashed_valid),
     .hashed_shard   (hashed_shard),
     .hashed_key     (hashed_key),

@@ -12,6 +12,7 @@ module fulmar_landing
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             pin_rst_n,
   input  logic                             scan_en,
   input  logic [SHARDS-1:0]                result_valid,
   input  logic [SHARDS-1:0]                result_port,
@@ -146,7 +147,7 @@ module fulmar_landing
     end
   end
 
-  landing_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+  landing_overwrite : assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
     (entry_write & occupied) == '0);
 
 endmodule

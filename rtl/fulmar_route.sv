@@ -10,6 +10,7 @@ module fulmar_route
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           pin_rst_n,
   input  logic [PORTS-1:0]               hashed_valid,
   input  logic [PORTS-1:0][1:0]          hashed_shard,
   input  logic [PORTS-1:0][KEY_W-1:0]    hashed_key,
@@ -92,11 +93,11 @@ module fulmar_route
         end
       end
 
-      credit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+      credit_floor : assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
         int'(credits[s][l]) + int'(credit_back[s][l]) >= int'(taken[s][l]));
-      credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+      credit_ceiling : assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
         int'(credits[s][l]) + int'(credit_back[s][l]) - int'(taken[s][l]) <= LANE_QUEUE_DEPTH);
-      credit_flags : assert property (@(posedge clk) disable iff (!rst_n)
+      credit_flags : assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
         credit_left[s][l] == (credits[s][l] != '0) && credit_spare[s][l] == (credits[s][l] > CREDIT_W'(1)));
     end
   end
@@ -115,7 +116,7 @@ module fulmar_route
       end
     end
 
-    place_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+    place_ceiling : assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
       int'(places[p]) - int'(launch[p]) + int'(landing_return[p]) <= LANDING_DEPTH);
   end
 

@@ -410,6 +410,13 @@ module fulmar_em_tb;
     logic [28:0] response;
     response = {rsp_hit[p], rsp_action[p], rsp_tag[p]};
 
+    // Until a core reset reaches the ports, they show flops that the reset
+    // has not cleared yet (any value after power-up), so nothing is taken.
+    if (!core_rst_n && core_cycle < quiet_from) begin
+      response_held[p] = 1'b0;
+      return;
+    end
+
     // request taken
     if (req_valid[p] && req_ready[p]) begin
       take_request(p, req_key[p], req_tag[p]);

@@ -59,9 +59,13 @@ proc flop_count {net} {
   return $count
 }
 
-# Each detached pin joins the flops' leaf net below its old net whose driver
-# stands nearest to it. A net without a built tree takes the pin back as it was.
-proc attach_macro_clocks {detached} {
+# Each detached pin gets a leaf buffer of its own beside it, driven from the
+# level above the flops' leaf whose driver stands nearest. Hung on that leaf
+# itself, the memory's wire slowed the leaf's edges past the clock slew limit.
+proc attach_macro_clocks {detached {buffer_master BUFx12_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set count 0
   foreach pair $detached {
     lassign $pair iterm root
     lassign [$iterm getAvgXY] found x y
@@ -78,8 +82,22 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "clock tree: %s/%s on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
+    if {$best eq $root} {
+      $iterm connect $root
+      continue
+    }
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s/%s on %s, from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$net getName] [$parent getName]]
+    incr count
   }
 }
 

@@ -4,8 +4,8 @@ set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
 set reports $::env(FLOW_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Fillers only: decap cells added after routing can break spacing to wires.
-# each Vt flavour fills beside cells of its own implant
+# Fillers of every Vt flavour, each beside its own implant. Decap cells added
+# after routing can break spacing to wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
@@ -15,15 +15,20 @@ write_db $::env(FLOW_OUTPUT)
 write_def $base.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $base.v
 
-# Routed figures: extracted parasitics at each corner, both modes
+# Routed figures: the constraints first, then the extracted parasitics read
+# back for each corner, since a load set after them is timed wrongly
 set_wire_rc -clock -layer $clock_rc_layer
 set_wire_rc -signal -layer $signal_rc_layer
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# The shift mode is timed by sign-off: the constraints' port budgets can be
-# read once a session after the tree.
 set ::clock_tree_built 1
 read_sdc constraints/$::env(FLOW_LEVEL).func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $base.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $base.spef
+}
+
+# The shift mode is timed by sign-off.
 set summary [open $reports/${stage}_summary.txt w]
 foreach corner {slow fast} {
   set line [format "func %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \

@@ -16,12 +16,26 @@ estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_before.rpt
 
+# In shift mode scan_en is an ordinary input whose hold counts from the
+# registers' mean arrival. Hold repair and the slew repair of its fanout tree
+# see it so; a held constant has neither slew nor hold.
+foreach clock [all_clocks] {
+  set_input_delay -min 0 {*}[at_mean_arrival [get_name $clock]] -add_delay [get_ports scan_en]
+}
+
 # Repair rounds. Long nets detour around the memories here, which placement
 # could not see; SLVT joins from the second round.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+  set setup [sta::worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack -min]
+  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+    set_case_analysis 0 [get_ports scan_en]
+    break
+  }
   global_route -start_incremental
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   if {$round > 1} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
@@ -33,8 +47,12 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_$round.rpt
   estimate_parasitics -global_routing
-  puts [format "global route, repair round %d: setup %.1f ps (TNS %.1f), hold %.1f ps" $round \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "global route, repair round %d: setup %.1f ps (TNS %.1f), hold %.1f ps with scan_en free, %d slew violations" \
+    $round [sta::worst_slack -max] [sta::total_negative_slack -max] $hold $slews]
 }
 check_placement -verbose
 global_connect

@@ -22,7 +22,7 @@ detailed_placement
 # LVT clock buffers, the memories on the register tree
 set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-attach_macro_clocks $detached
+attach_macro_clocks $detached $clock_root_buffer
 
 # From here on the clock is propagated, and the port budgets count from the
 # registers' mean arrival: the constraints are read again.
