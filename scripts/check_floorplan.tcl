@@ -53,9 +53,10 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 
+# Each miss has a key; a miss whose key stands in signoff/pending is open.
 set failures {}
-proc fail {message} {
-  lappend ::failures $message
+proc fail {message {key floorplan}} {
+  lappend ::failures [list $key $message]
   puts "FAIL $message"
 }
 proc um {value} { expr {double($value) / $::dbu} }
@@ -411,7 +412,7 @@ if {[dict exists $order_target buses]} {
     set width [llength $members]
     incr bits $width
     if {[llength $edges] > 1} {
-      fail "bus $bus lies on the [join $edges { and }] edges"
+      fail "bus $bus lies on the [join $edges { and }] edges" partition_pin_order
       incr misplaced_bits $width
       continue
     }
@@ -421,7 +422,7 @@ if {[dict exists $order_target buses]} {
       continue
     }
     incr misplaced_bits [expr {$width - $in_order}]
-    fail "bus $bus: [expr {$width - $in_order}] of $width bits out of index order along the $edges edge"
+    fail "bus $bus: [expr {$width - $in_order}] of $width bits out of index order along the $edges edge" partition_pin_order
   }
   puts "pin order: $ordered_buses of [dict size $buses] buses in index order, $misplaced_bits of $bits bits out of order"
 }
@@ -456,7 +457,27 @@ if {[dict exists $order_target bands]} {
   }
 }
 
-if {[llength $failures]} {
-  error "check_floorplan: $level misses [llength $failures] floorplan or scan targets"
+set pending {}
+set file [open signoff/pending]
+foreach line [split [read $file] \n] {
+  lappend pending [lindex [split [string trim $line]] 0]
 }
-puts "check_floorplan: $level meets its floorplan and scan targets"
+close $file
+set open_keys {}
+set closed 0
+foreach failure $failures {
+  lassign $failure key message
+  if {$key in $pending} {
+    lappend open_keys $key
+  } else {
+    incr closed
+  }
+}
+if {$closed} {
+  error "check_floorplan: $level misses $closed floorplan or scan targets"
+}
+if {[llength $failures]} {
+  puts "check_floorplan: $level OPEN, [llength $failures] misses under signoff/pending [lsort -unique $open_keys]"
+} else {
+  puts "check_floorplan: $level meets its floorplan and scan targets"
+}

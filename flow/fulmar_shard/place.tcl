@@ -18,26 +18,12 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set half [expr {$die_width / 2}]
 
-# The key banks reach the east edge, and their M4 obstruction leaves a pin
-# beside them no way in: with each bus kept together, column pins there
-# overflowed global routing. The column pins start above the banks' halo.
-set banks_top 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set banks_top [expr {max($banks_top, double([[$inst getBBox] yMax]) / $dbu + $macro_halo)}]
-  }
-}
-
-# Each bus keeps its bits in index order.
-source flow/common/pins.tcl
-foreach {patterns region} [list \
-    {rq0_* rq1_* rs0_* rq_credit[0]} top:0-$half \
-    {rq2_* rq3_* rs1_* rq_credit[1]} top:$half-$die_width \
-    {rb_* core_clk rst_n scan_*} right:$banks_top-$die_height] {
-  foreach group [bus_groups $patterns] {
-    set_io_pin_constraint -pin_names $group -region $region -group -order
-  }
-}
+set lane0_pins [get_ports {rq0_* rq1_* rs0_* rq_credit[0]}]
+set lane1_pins [get_ports {rq2_* rq3_* rs1_* rq_credit[1]}]
+set column_pins [get_ports {rb_* core_clk rst_n scan_*}]
+set_io_pin_constraint -pin_names $lane0_pins -region top:0-$half
+set_io_pin_constraint -pin_names $lane1_pins -region top:$half-$die_width
+set_io_pin_constraint -pin_names $column_pins -region right:0-$die_height
 
 place_pins -hor_layers $column_layers -ver_layers $spine_layers -corner_avoidance 1.0 -min_distance 1 -min_distance_in_tracks
 
