@@ -181,10 +181,17 @@ ci-function-%:
 four-state:
 	FRONT_END=slang OUT_DIR=$(BUILD)/four_state sh tb/four_state/run.sh
 
-# Scan shift simulation of the stitched partition netlist
-.PHONY: scan-sim-fulmar_shard
-scan-sim-fulmar_shard: $(BUILD)/fulmar_shard/7_stitch.odb
-	OUT_DIR=$(BUILD)/scan_sim bash scripts/scan_shift_sim.sh
+# Scan shift simulation of each level's final netlist, with the chain order
+# that its stitch stage reported
+.PHONY: scan-sim-fulmar_shard scan-sim-fulmar_em
+scan_sim = OUT_DIR=$(BUILD)/scan_sim SHARD_DB=$(BUILD)/fulmar_shard/final.odb \
+  SHARD_CHAINS=$(BUILD)/fulmar_shard/reports/8_stitch_chains.rpt TOP_DB=$(BUILD)/fulmar_em/final.odb \
+  TOP_CHAINS=$(BUILD)/fulmar_em/reports/8_stitch_chains.rpt bash scripts/scan_shift_sim.sh
+scan-sim-fulmar_shard: $(BUILD)/fulmar_shard/final.odb
+	$(scan_sim) fulmar_shard
+
+scan-sim-fulmar_em: $(BUILD)/fulmar_shard/final.odb $(BUILD)/fulmar_em/final.odb
+	$(scan_sim) fulmar_em
 
 # the README's test command
 ci:

@@ -8,6 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 write_db $::env(FLOW_OUTPUT)
 source flow/common/report.tcl

@@ -51,6 +51,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Synthesis ties constant inputs to one cell each; a tie with 88 loads gave
+# 1.7 ns of slew. Each load gets a tie of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 

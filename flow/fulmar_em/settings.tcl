@@ -24,3 +24,26 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# clock tree: LVT buffers, wires estimated on M5 where the trunks run
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_rc_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set signal_rc_layer M3
+
+# scan: chains 0 to 7 start with a top segment and enter a partition, chain 8
+# holds cfg_clk; segments walk the clock tree's leaves like the partition's chains
+set partition_chains 2
+set leaf_band 20.0
+set flop_band 0.54
+
+# repair margins in ps, as in the partition
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 30
+set scan_chains 9
+
+# routing: the placement's layer adjustment, and repair rounds on global routes
+set route_adjustment 0.25
+set route_repair_rounds 4

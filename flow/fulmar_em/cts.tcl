@@ -1,0 +1,195 @@
+# Top clock trees, the partitions balanced against their own trees, then setup repair
+source flow/common/open.tcl
+source flow/fulmar_em/settings.tcl
+source flow/common/clock_tree.tcl
+read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
+read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_rc_layer
+set_wire_rc -signal -layer $signal_rc_layer
+
+# The partition's clock tree latency at its core_clk pin, from the timing
+# view of one corner: {min {rise fall} max {rise fall}} in ps
+proc partition_insertion {corner} {
+  set file [open $::partition_views/fulmar_shard_$corner.lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} {
+    error "fulmar_shard_$corner.lib: no core_clk pin"
+  }
+  set pin [string range $text $start [string first "\n    \}" $text $start]]
+  set insertion {}
+  set side ""
+  foreach line [split $pin \n] {
+    regexp {timing_type : (min|max)_clock_tree_path;} $line -> side
+    if {$side ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+      dict lappend insertion $side $value
+    }
+  }
+  foreach side {min max} {
+    if {![dict exists $insertion $side] || [llength [dict get $insertion $side]] != 2} {
+      error "fulmar_shard_$corner.lib: core_clk has no rise and fall ${side}_clock_tree_path"
+    }
+  }
+  return $insertion
+}
+
+# A view written before the partition's tree has no latency to balance
+# against and no tree in its arcs, so the top would be balanced to nothing.
+foreach corner {slow fast} {
+  set insertion [partition_insertion $corner]
+  puts "partition view $corner: clock tree path min [dict get $insertion min], max [dict get $insertion max] ps"
+  if {[lindex [dict get $insertion min] 0] == 0} {
+    error "the partition's $corner view was written before its clock tree (min_clock_tree_path 0)"
+  }
+}
+
+# Top registers' mean latency against each partition pin's arrival plus the
+# view's latency. The tree builder takes the mean of the view's late rise
+# and fall as the pin's insertion delay, so that is the figure shown.
+proc report_partition_clocks {label} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  foreach corner {slow fast} {
+    set insertion [tcl::mathop::+ {*}[dict get [partition_insertion $corner] max]]
+    set insertion [expr {$insertion / 2.0}]
+    set registers [expr {[dict get $means $corner] * 1e12}]
+    puts [format "%s: %s top registers' mean latency %.1f ps" $label $corner $registers]
+    foreach inst {u_shard0 u_shard1 u_shard2 u_shard3} {
+      set vertex [lindex [[sta::find_pin $inst/core_clk] vertices] 0]
+      set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner] * 1e12}]
+      puts [format "%s: %s %s/core_clk arrival %.1f + view %.1f = %.1f ps, %+.1f ps from the top registers" \
+        $label $corner $inst $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $registers}]]
+    }
+  }
+}
+
+# The clock gates come from synthesis at the smallest size: they take the
+# partition's size, which drives a branch's root buffer.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Clock entry buffers. The tree builder leaves the wire from the south pin
+# to its root buffer in the middle of the die on the port's own driver, which
+# took 190 ps and a slew of 320 ps at the slow corner in a first tree.
+foreach clock {core_clk cfg_clk} {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set entry_net [odb::dbNet_create $block ${clock}_entry]
+  $entry_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${clock}_entry_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $entry_net
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# Memories come off the clock before the tree; the partitions stay on it,
+# so the tree builder puts them on a tree of their own and balances their
+# pins' arrival plus the view's latency against the registers.
+set memories {}
+foreach pair [detach_macro_clocks] {
+  lassign $pair iterm net
+  if {[[[$iterm getInst] getMaster] getName] eq "fulmar_shard"} {
+    $iterm connect $net
+  } else {
+    lappend memories $pair
+  }
+}
+puts "clock tree: [llength $memories] memory clock pins off, the partitions' pins stay"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+
+# The memories join the register tree, not the partitions' early branch.
+set register_root [$block findNet core_clk_entry_regs]
+if {$register_root eq "NULL"} {
+  error "the tree builder made no register tree (core_clk_entry_regs) for core_clk"
+}
+attach_macro_clocks [lmap pair $memories {list [lindex $pair 0] $register_root}]
+
+set ::clock_tree_built 1
+read_sdc constraints/fulmar_em.func.sdc
+estimate_parasitics -placement
+report_register_latency "after the tree"
+report_partition_clocks "after the tree"
+puts [format "after the tree: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Mean slow-corner latency in ps of the core_clk registers on the register
+# tree's own nets (free) and of those behind clock gates (gated)
+proc free_and_gated {free_nets} {
+  set sums {free {} gated {}}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set kind [expr {[dict exists $free_nets $net] ? "free" : "gated"}]
+    dict lappend sums $kind [dict get $corners slow]
+  }
+  return [lmap kind {free gated} {
+    set values [dict get $sums $kind]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}
+  }]
+}
+
+# The builder balances the gated branches against the free ones coarsely:
+# in a first tree the gated registers came 45 ps after the free ones on
+# average, and the partitions' registers with them. Delay buffers go in
+# ahead of the register tree's root, one at a time while the gap shrinks.
+set free_nets {}
+foreach net [tree_nets $register_root] {
+  dict set free_nets $net 1
+}
+set root_input [[[$register_root getFirstOutput] getInst] findITerm A]
+lassign [$root_input getAvgXY] found x y
+set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+lassign [free_and_gated $free_nets] free gated
+puts [format "register tree: free registers %.1f ps, gated %.1f ps" $free $gated]
+set added 0
+while {1} {
+  set upstream [$root_input getNet]
+  set net [odb::dbNet_create $block register_delay_$added]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $delay_master register_delay_buffer_$added]
+  $root_input disconnect
+  $root_input connect $net
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  lassign [free_and_gated $free_nets] next_free next_gated
+  if {abs($next_gated - $next_free) >= abs($gated - $free)} {
+    $root_input disconnect
+    $root_input connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    break
+  }
+  lassign [list $next_free $next_gated] free gated
+  incr added
+}
+puts [format "register tree: %d delay buffers at the root, free registers %.1f ps, gated %.1f ps" $added $free $gated]
+report_partition_clocks "after the delay buffers"
+
+# Setup repair against the built tree; hold waits for the chains.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_register_latency "after repair"
+report_partition_clocks "after repair"
+report_clock_skew
+write_db $::env(FLOW_OUTPUT)
+source flow/common/report.tcl

@@ -1,0 +1,105 @@
+================================
+Partition clock tree and routing
+================================
+
+The partition was taken from detailed placement through the clock tree, scan
+stitching, global and detailed routing to its final database and GDS with
+``make final-fulmar_shard`` (4 threads, 8 for detailed routing). Timing is at
+the slow corner in ``func`` unless a line says otherwise. Three runs decided
+the flow; the third is the one that was signed off.
+
+Clock tree
+==========
+
+The tree is built with LVT buffers (BUFx4, BUFx8, BUFx12) and the clock wires
+estimated on M5. The 37 clock gates come out of synthesis as ICGx1, whose slow
+edge put the gated branches 50 ps behind the free ones in a first tree; they
+are swapped to ICGx4 before the tree. The six memories are taken off the
+clock before the tree and each gets a BUFx12 of its own beside its clock pin,
+driven from the level above a flop leaf. In the first run a memory hung on a
+leaf that fed clock gates ran 100 ps ahead of the flops, and one hung directly
+on a flop leaf slowed that leaf's edges past the clock slew limit::
+
+   fail slew/func/TT: 73.708 ps (at most 60), g_lane[0].u_lane/grant_valid_reg/CLK; 11 of 4809 pins over
+
+In the third run the registers' arrivals span 291 to 337 ps at SS (mean
+311 ps) and 161 to 190 ps at FF.
+
+Scan chains along the tree
+==========================
+
+Stitched by location before the tree, neighbours on different gated branches
+were up to 50 ps apart, and hold repair needed 6,391 buffers, most of them on
+scan inputs. The chains are now stitched after the tree, leaf by leaf (532
+leaves, two chains of 2,405 and 2,404 flops), and hold repair took 3,236
+buffers in the first run and 2,950 in the third.
+
+Global routing
+==============
+
+Placement had read +9 ps; global routing read -197 ps in the first run and
+-348 ps in the third. Long nets detour around the four key banks, which are
+84 um tall and block M1 to M4, so a net that crosses them climbs to M6 (a net
+of 45 um half-perimeter took 95 um of wire). The worst paths ran from a lane's
+stored key word through the maintenance check and the bank arbiter to a key
+bank's address. Repair on the global-route parasitics, with SLVT allowed from
+the second round, closed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - First run
+     - Third run
+   * - Before repair, setup
+     - -197.2 ps
+     - -347.8 ps
+   * - After round 1, setup
+     - -91.3 ps
+     - -103.6 ps
+   * - After round 2, setup
+     - +8.6 ps
+     - +10.9 ps
+   * - Hold after round 2 (FF, scan_en free)
+     - +10.1 ps
+     - +8.9 ps
+   * - SLVT cells
+     - 1
+     - 13
+   * - Overflow
+     - 0
+     - 0
+
+Pin order
+=========
+
+The second run placed every bus as an ordered group. Global routing then
+overflowed twice: first beside the key bank that reaches the east edge (its
+M4 obstruction leaves a pin there no way in), and with the column pins moved
+above the banks, over the bucket tables that reach the north edge. With the
+north pins split to either side of the tables, 4 cells at the north-east
+corner still overflowed by one track. The third run keeps the placer's order,
+and the partition's bus order stays open (495 of 946 bus bits out of order).
+
+First sign-off run
+==================
+
+The first run's final database went through a full ``signoff run`` (build
+snapshot, ``-D build=...``). Routing, DRC, LVS, antenna, equivalence, RTL
+match, structure, crossings, power and IR passed. It failed on:
+
+* gate simulation from random and all-ones starts, where the top's credit and
+  landing assertions and the bench's response monitor looked at registers that
+  the synchronous reset had not reached yet::
+
+     fail synth/test=workload: fails from seed2, seed3, ones: %Error: fulmar_route.sv:118: Assertion failed in fulmar_em_tb.dut.u_route.g_port[3].place_ceiling
+
+  The assertions now also wait for the reset pin, and the bench ignores the
+  ports until the seventh edge of a core reset, when the synchronized reset
+  reaches them (as the interface states). Gate simulation then passed on the
+  first run's netlists.
+* one shift-mode hold miss from ``scan_en`` (-18.6 ps) and 36 ``scan_en``
+  pins over the slew limit, since the repair after global routing saw
+  ``scan_en`` held at 0. It now repairs hold and slew with ``scan_en`` free
+  and timed from the registers' mean arrival, as in the shift mode.
+* the clock slew above.
