@@ -107,10 +107,10 @@ $(BUILD)/$(1)/final.gds: $(call last_stage,$(1)).odb $(GDS_$(1))
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(LEFS_common) $(LEFS_$(1)) --reference-dir $(BUILD)/$(1)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(call last_stage,$(1)).def \
-	  -rd in_files="$(GDS_common) $(GDS_$(1))" -rd seal_file="" -rd out_file=$$@.tmp \
+	  -rd in_files="$(GDS_common) $(GDS_$(1))" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final_part.gds \
 	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-	mv $$@.tmp $$@
+	mv $(BUILD)/$(1)/final_part.gds $$@
 
 .PHONY: final-$(1)
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
