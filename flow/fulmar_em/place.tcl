@@ -23,25 +23,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set band [expr {$die_height / 4}]
-source flow/common/pins.tcl
 for {set port 0} {$port < 4} {incr port} {
   set north [expr {$die_height - $port * $band}]
-  foreach group [bus_groups lk${port}_*] {
-    set_io_pin_constraint -pin_names $group -region left:[expr {$north - $band}]-$north -group -order
-  }
+  set_io_pin_constraint -pin_names [get_ports lk${port}_*] -region left:[expr {$north - $band}]-$north
 }
 
 set column_west [expr {double([[[$block findInst u_shard0] getBBox] xMax]) / $dbu}]
 set column_east [expr {double([[[$block findInst u_shard1] getBBox] xMin]) / $dbu}]
 set middle [expr {($column_west + $column_east) / 2}]
-foreach group [bus_groups csr_*] {
-  set_io_pin_constraint -pin_names $group -region bottom:[expr {$column_west + 1}]-[expr {$middle - 2}] -group -order
-}
+set_io_pin_constraint -pin_names [get_ports csr_*] -region bottom:[expr {$column_west + 1}]-[expr {$middle - 2}]
 set_io_pin_constraint -pin_names [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n}] \
   -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
-foreach group [bus_groups scan_*] {
-  set_io_pin_constraint -pin_names $group -region bottom:[expr {$middle + 2}]-[expr {$column_east - 1}] -group -order
-}
+set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:[expr {$middle + 2}]-[expr {$column_east - 1}]
 
 place_pins -hor_layers $west_layers -ver_layers $south_layers -corner_avoidance 1.0 -min_distance 1 -min_distance_in_tracks
 
