@@ -570,13 +570,17 @@ Scan
 ====
 
 Full scan uses ASAP7 SDFH flops, swapped in by the project's own database
-script after the floorplan and stitched by location after placement. Each
+script after the floorplan. The chains are stitched after the clock tree,
+leaf by leaf, so that neighbours in a chain share a clock leaf and need no
+hold buffers between them. Each
 partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has
 nine: chains 0 to 7 run through a top segment and then partition chain
 ``c mod 2`` of shard ``c / 2``, and chain 8 holds the ``cfg_clk`` domain. No
 chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
 their test enable. The scan ports stand in the RTL, with the outputs tied low
-until the chains are stitched.
+until the chains are stitched. In ``func`` the scan ports take the functional
+port budgets, since the stitched chains are paths at the functional clock
+too.
 
 Threshold voltages
 ==================
@@ -633,3 +637,14 @@ planned 22,000 cells among the depths that sustain 3.8 lookups per cycle, so
 partitions as black boxes, over the planned 18,000 and within the ceiling of
 36,000. The rebuild unit (about 5,800) and the four landing pools (about 1,550
 each) take more than first estimated.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d51c265. The changes that the first routed runs
+called for are in it: the top's credit and landing assertions wait for the
+core reset pin as well, so that gate simulation from a random start does not
+check registers that the synchronous reset has not reached. From here on an
+RTL change needs a reason from a report, a review or a failing test, and
+the coverage checks run in CI. The partition's outline at 56% utilization
+(141.2 x 127.4 um die, 17,996 um2) is the size that the later passes keep.

@@ -78,8 +78,8 @@ them, it took a memory clock pin inside u_shard0 as the reference of core_clk.
 Mechanics test
 ==============
 
-No routed database exists yet at either level, so the script was tried on what
-placement gives. This is a test of the mechanics only, and none of its slack
+The script was written before either level was routed, so it was tried on
+what placement gives. This is a test of the mechanics only, and none of its slack
 figures says anything about the design:
 
 - partition netlist written by ``write_verilog`` from the stitched partition
@@ -142,7 +142,8 @@ Not run yet
 - The comparison with the top's own figures was tried only on a report without
   them (the early run) and on a hand-written report with artificial figures,
   which checked that both the report's own figure list and each check's are
-  read. The figure names are taken as ``setup_slack_func_SS_ns``, or with the
-  corner's role (``slow``) in its place; a full run's report must confirm them.
+  read. The partition's full run since then names its figures
+  ``setup_slack_func_SS_ns`` and so on, as the script expects; the top has no
+  full run yet.
 - The SPEF of a full sign-off run comes from extraction, not from placement
   estimates, and may bring messages that the estimated files did not.

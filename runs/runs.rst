@@ -89,3 +89,33 @@ produce the figure.
      - -
      - chains of 2,405 and 2,404 flops
      - the partition scan stitch commit; shift simulation passes
+   * - route-1
+     - fulmar_shard
+     - detailed route, full sign-off
+     - +9.1
+     - 0
+     - -18.6 (shift, scan_en)
+     - 0
+     - 0
+     - 58.81% utilization
+     - shard_route.rst
+   * - route-2
+     - fulmar_shard
+     - global route (failed)
+     - -
+     - -
+     - -
+     - overflow at the east and north edges
+     - -
+     - -
+     - shard_route.rst
+   * - route-3
+     - fulmar_shard
+     - detailed route, full sign-off
+     - -5.0
+     - -5.0
+     - +1.9
+     - 0
+     - 0
+     - 58.6% utilization, 27,172 cells at stitching
+     - shard_route.rst

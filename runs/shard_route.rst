@@ -35,7 +35,7 @@ leaves, two chains of 2,405 and 2,404 flops), and hold repair took 3,236
 buffers in the first run and 2,950 in the third.
 
 Global routing
-==============
+=================
 
 Placement had read +9 ps; global routing read -197 ps in the first run and
 -348 ps in the third. Long nets detour around the four key banks, which are
@@ -103,3 +103,46 @@ match, structure, crossings, power and IR passed. It failed on:
   ``scan_en`` held at 0. It now repairs hold and slew with ``scan_en`` free
   and timed from the registers' mean arrival, as in the shift mode.
 * the clock slew above.
+
+Full sign-off run
+=================
+
+The third run's final database went through a full ``signoff run`` with
+``--record`` (its figures are in ``runs/signoff.csv``). The verdict was
+``SIGNOFF OPEN``: 25 checks passed, among them routing, DRC, LVS,
+equivalence, the RTL match, structure, crossings, gate simulation, clocks,
+power and IR, and two are open::
+
+   fail setup/func/SS: -0.004967 ns (at least 0), u_maint/perm[3]_reg/QN to g_bank[1].u_key_bank/u_mem/wd_in[98]; 1 of 10291 endpoints miss
+   fail slew/func/SS: 48 pins over; worst g_lane[0].u_lane/_2664_/B 0.3663 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+   * - Setup, SS / TT / FF (func)
+     - -5.0 / +194.3 / +242.8 ps
+   * - Hold, SS / TT / FF (func and shift)
+     - +25.4 / +10.5 / +1.9 ps
+   * - Shift setup, SS
+     - +3.01 ns
+   * - Clock arrival at the registers, SS
+     - 295 ps, skew 46 ps, worst clock slew 37 ps
+   * - Cells, utilization
+     - 27,390, 58.8% (56.15% at placement)
+   * - SLVT share
+     - 13 cells, 0.0%
+   * - Wire length
+     - 305,673 um, no router violation, no DRC
+   * - Power (workload), IR drop
+     - 33.2 mW, 0.39% (estimates: the memories' power is the project's
+       per-macro figure)
+
+Both misses appear only after extraction: global-route repair had read
++10.9 ps and no slew violation. A repair stage on the routed database
+(parasitics read from a separate extraction, 39 cells resized, added or moved,
+82 nets routed again) was tried, but the router kept 285 violations (M1 and
+M2 spacing beside the moved cells) through its iterations, so it was stopped
+and not taken into the flow. The partition is therefore handed to the top as
+routed in the third run.
