@@ -229,11 +229,14 @@ check-floorplan-fulmar_em: $(BUILD)/fulmar_em/final.odb
 flat-timing:
 	bash scripts/flat_timing.sh
 
-# Global-route congestion picture of the top, from its global-route stage's map
-congestion-picture-%:
+# Global-route congestion picture of the top, from one routing pass with
+# congestion allowed on its stitched database
+congestion-picture-fulmar_em: $(BUILD)/fulmar_em/8_stitch.odb
 	mkdir -p $(BUILD)/pictures
-	klayout -zz -r scripts/congestion_picture.py -rd input=$(BUILD)/$*/reports/$(shell expr $(words $(filter-out droute finish,$(STAGES_$*))) + 1)_groute_congestion.map \
-	  -rd output=$(BUILD)/pictures/$*_congestion.png -rd caption=$(BUILD)/pictures/$*_congestion.txt
+	FLOW_LEVEL=fulmar_em FLOW_INPUT=$< CONGESTION_MAP=$(BUILD)/pictures/fulmar_em_congestion.map \
+	  $(OPENROAD) scripts/congestion_probe.tcl > $(BUILD)/pictures/fulmar_em_congestion.log 2>&1
+	klayout -zz -r scripts/congestion_picture.py -rd input=$(BUILD)/pictures/fulmar_em_congestion.map \
+	  -rd output=$(BUILD)/pictures/fulmar_em_congestion.png -rd caption=$(BUILD)/pictures/fulmar_em_congestion.txt
 
 # layout pictures, drawn from a level's last database
 PICTURE_fulmar_shard := $(BUILD)/fulmar_shard/final.odb

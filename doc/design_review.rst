@@ -107,7 +107,10 @@ Findings
      - medium
      - Rebuild pins face the central column; port arbiters move into the
        spine; about 710 nets remain.
-     - Top global route without overflow and its congestion map.
+     - Top global route without overflow and its congestion map. Not met
+       yet: the first top global route overflowed by 4,461 edges, mostly on
+       M2, M4 and M6 in the spine west of the central column (map in the run
+       record "Top clock tree and routing").
    * - DR-12
      - Using the bucket word straight from the SRAM in the slot stage misses
        the period by about 73 ps.

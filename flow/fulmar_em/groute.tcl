@@ -5,6 +5,3 @@ read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 source flow/common/groute.tcl
 
-# congestion of the final global routes, for the picture
-set congestion_map $::env(FLOW_REPORTS)/${stage}_congestion.map
-source scripts/congestion_map.tcl
