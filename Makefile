@@ -52,6 +52,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.md5
 
 # The netlist is rewritten only with a new stamp, so its date stands for its content here.
 $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.v
+	mkdir -p $(BUILD)/$(1)/logs
 	$(call orfs,$(1)) synth >> $(BUILD)/$(1)/logs/1_synth.log 2>&1
 	cp $(call orfs_results,$(1))/1_synth.odb $$@
 

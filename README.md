@@ -60,9 +60,12 @@ Open (each in `signoff/pending`):
 - the partition misses setup by 5.0 ps on one key-bank write-data pin and has
   48 pins over the 320 ps slew limit at SS after extraction; a first repair on
   the routed database left router violations and was not taken;
-- the top has its clock trees and scan chains; its routing, GDS and full
-  sign-off are not done, nor the flat timing across the hierarchy (its script
-  is written and was tested on placed data only);
+- the top has its clock trees and scan chains on the routed partition's
+  views, but its global routing overflowed (4,461 edges) in the spine west
+  of the central column, the case that the design review raised as DR-11
+  (picture and findings in the run record "Top clock tree and routing");
+  its routing, GDS and full sign-off are not done, nor the flat timing across
+  the hierarchy (its script is written and was tested on placed data only);
 - the partition's pins are not in bus index order, since ordered bus groups
   overflowed global routing beside the memories at its edges;
 - the four-state reset simulation runs in Icarus only after Yosys has
