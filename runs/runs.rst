@@ -119,3 +119,13 @@ produce the figure.
      - 0
      - 58.6% utilization, 27,172 cells at stitching
      - shard_route.rst
+   * - top-route-1
+     - fulmar_em
+     - scan stitching; global route stopped
+     - +7.5 (before routing)
+     - 0
+     - +8.1 (FF)
+     - 4,461 edges (one pass)
+     - -
+     - 31,028 cells
+     - top_route.rst

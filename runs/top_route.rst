@@ -100,6 +100,14 @@ next top floorplan:
 * A few nets are routed straight across a partition, where only M7 is free and
   it runs north to south (the magenta rows).
 
+The placement picture of the same run (``doc/images/fulmar_em_placed.png``)
+shows the cause of the first finding: the placer packed the route stage and
+the landing pools (red) and much of the hash logic (green) into the spine
+west of the central column, while the spine east of it holds almost nothing
+and the west column is half empty. The next floorplan fences the landing
+pools of the east partitions into the east spine and the hash units into the
+west column, and spreads the lookup pins over their bands.
+
 The views, the clock tree and the scan chains of this run stand; routing,
 GDS, the full sign-off of the top and the flat timing wait for the floorplan
 fix.

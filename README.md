@@ -16,8 +16,8 @@ pools, rebuild unit, register port and four shadow SRAMs. The shard
 
 ![fulmar_em after detailed placement](doc/images/fulmar_em_placed.png)
 
-*The top after detailed placement, 346 x 289 um, drawn by its placement stage
-(flow/fulmar_em/picture.py): four partitions (blue hatching), shadow SRAMs
+*The top after detailed placement in the build of commit 5de4df2, 348 x 291
+um, drawn by its placement stage (flow/fulmar_em/picture.py): four partitions (blue hatching), shadow SRAMs
 (orange), lookup path (green), route stage and landing pools (red), control
 and rebuild unit (magenta).*
 
@@ -52,9 +52,9 @@ Closed:
 - a full `signoff run` of the partition in both modes: every check passes
   except the two listed below (run record "Partition clock tree and
   routing");
-- the scan shift simulation of both levels' stitched netlists (nine top
-  chains of up to 3,070 flops, two partition chains), each seen to fail with
-  one flop skipped.
+- the scan shift simulation of the partition's final netlist (two chains)
+  and of a stitched top netlist built on the placed partition's views (nine
+  chains of up to 3,070 flops), each seen to fail with one flop skipped.
 
 Open (each in `signoff/pending`):
 - the partition misses setup by 5.0 ps on one key-bank write-data pin and has
