@@ -108,6 +108,24 @@ and the west column is half empty. The next floorplan fences the landing
 pools of the east partitions into the east spine and the hash units into the
 west column, and spreads the lookup pins over their bands.
 
+Two probes were judged at the same single global-routing pass (scratch
+runs, not in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Overflow (edges)
+   * - This run (spine 35 um, layer adjustment 0.25)
+     - 4,461
+   * - Same database, layer adjustment 0.15
+     - 1,266
+   * - Spine 45 um (die 10 um taller), adjustment 0.25, placed and stitched again
+     - 1,162
+
+Neither removes the overflow alone; the wider spine left the cells as far
+west as before.
+
 The views, the clock tree and the scan chains of this run stand; routing,
 GDS, the full sign-off of the top and the flat timing wait for the floorplan
 fix.
