@@ -92,6 +92,14 @@ module fulmar_lane_queue
   // The top holds at most DEPTH requests of a lane outstanding, so a write
   // never lands on an entry that is still waiting. The reset pin also holds
   // the check off, since the registered reset is unknown before the first edge.
-  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (load & occupied & ~release_entry) == '0);
+  // The check waits for an edge with the registered reset low: in a gate-level
+  // run of the top, the top's reset tree flops drive pin_rst_n from their
+  // start values, and both resets can read high for the first cycles, with the
+  // queue's state not yet cleared.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen | ~rst_n;
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || !pin_rst_n) (load & occupied & ~release_entry) == '0);
+`endif
 
 endmodule

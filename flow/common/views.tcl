@@ -33,6 +33,8 @@ source $platform/setRC.tcl
 # scan_en stays free, so the model also carries the shift mode's arcs
 unset_case_analysis [get_ports scan_en]
 
+set design [$block getName]
+
 # parasitics: extracted once routed, estimated from placement before
 set routed 0
 foreach net [$block getNets] {
@@ -41,9 +43,14 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extraction goes to the timing engine only through a SPEF: on its own,
+# extract_parasitics left the model with pin loads alone, 128 ps short of the
+# routed partition's clock to rs0_valid at the slow corner (339 against 467 ps).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -51,11 +58,7 @@ if {$routed} {
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
 
-set design [$block getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-if {$routed} {
-  write_spef $views/${design}_$corner.spef
-}
 puts "timing model $corner: clock tree [expr {$::clock_tree_built ? "built" : "ideal"}], parasitics [expr {$routed ? "extracted" : "estimated"}]"
 
 # The abstract, netlist and constraints are the same at every corner; the
