@@ -81,13 +81,13 @@ load_ff = 5.0
 # structure is a chain's, not a synchronizer's.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "u_control*cross_req", "u_control*core_ack", "u_control*ready"]
+from = ["core_rst_n", "cfg_rst_n", "u_control.u_csr_cfg.cross_req_reg", "u_control.u_csr_core.core_ack_reg", "u_control.u_rebuild.ready_reg"]
 modes = ["shift"]
 reason = "scan shift runs the synchronizer stages as chain links; the functional mode proves the structure"
 
 [[crossing]]
 scheme = "other"
-from = ["u_control*cross_we", "u_control*cross_addr", "u_control*cross_wdata", "u_control*core_rdata"]
+from = ["u_control.u_csr_cfg.cross_we_reg", "u_control.u_csr_cfg.cross_addr*_reg", "u_control.u_csr_cfg.cross_wdata*_reg", "u_control.u_csr_core.core_rdata*_reg"]
 modes = ["shift"]
 reason = "scan shift runs the held registers as chain links; the functional mode proves the structure"
 
@@ -101,14 +101,14 @@ reason = "asynchronous reset pins, synchronized in their own domain"
 # Register crossing: request, acknowledge and ready levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control*cross_req", "u_control*core_ack", "u_control*ready"]
+from = ["u_control.u_csr_cfg.cross_req_reg", "u_control.u_csr_core.core_ack_reg", "u_control.u_rebuild.ready_reg"]
 modes = ["func"]
 reason = "four-phase request and acknowledge levels and the core's ready level, each through a two-flop synchronizer"
 
 # Register crossing: address, write data and read data, held while their level crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_control*cross_we", "u_control*cross_addr", "u_control*cross_wdata", "u_control*core_rdata"]
+from = ["u_control.u_csr_cfg.cross_we_reg", "u_control.u_csr_cfg.cross_addr*_reg", "u_control.u_csr_cfg.cross_wdata*_reg", "u_control.u_csr_core.core_rdata*_reg"]
 modes = ["func"]
 reason = "held stable from before the request or acknowledge level rises until it falls, so at least two cycles of the receiving clock before the synchronized level enables the capture"
 
