@@ -55,6 +55,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 8000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
+# scan_en is timed in each domain against that domain's clock (the input
+# delays above). Its launch by the other domain's clock reaches the same
+# pins, which the own clock's check already bounds, and is no register
+# crossing: the crossing bounds below leave it out.
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+
 # Register crossing. Request, acknowledge and ready levels pass two-flop
 # synchronizers, and the address, write data and read data they qualify are
 # held for at least two cycles of the receiving clock before the level is

@@ -2,6 +2,7 @@
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
 source flow/common/clock_tree.tcl
+source flow/common/clock_fixes.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -116,6 +117,7 @@ if {$register_root eq "NULL"} {
   error "the tree builder made no register tree (core_clk_entry_regs) for core_clk"
 }
 attach_macro_clocks [lmap pair $memories {list [lindex $pair 0] $register_root}]
+buffer_far_registers {core_clk cfg_clk} 55 BUFx4_ASAP7_75t_L
 
 set ::clock_tree_built 1
 read_sdc constraints/fulmar_em.func.sdc
@@ -179,6 +181,17 @@ while {1} {
 }
 puts [format "register tree: %d delay buffers at the root, free registers %.1f ps, gated %.1f ps" $added $free $gated]
 report_partition_clocks "after the delay buffers"
+
+# Port registers clocked early: a delay buffer at their gate's or leaf's
+# clock input where they average more than 30 ps before the mean at the slow
+# corner (the ports' limit is 47.15 ps). On the third run's tree one round
+# took the worst from 49.5 to 31.5 ps.
+set core_inputs [get_ports {lk*_req_valid lk*_req_key* lk*_req_tag* lk*_rsp_ready}]
+set core_outputs [get_ports {lk*_req_ready lk*_rsp_valid lk*_rsp_hit lk*_rsp_action* lk*_rsp_tag*}]
+set port_registers [port_register_clock_pins $core_inputs $core_outputs]
+puts "clock tree: [llength $port_registers] core_clk port registers"
+delay_early_port_registers core_clk $port_registers 30 2 BUFx4_ASAP7_75t_L
+report_partition_clocks "after the port registers' delays"
 
 # Setup repair against the built tree; hold waits for the chains.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -2,13 +2,10 @@
 # partitions' models, with the route stage and the landing pools fenced in the spine
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
+source flow/common/fanout_tree.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 
-# scan_en is held at 0 in func, which keeps the resizer off its net and
-# leaves thousands of scan flops on one unbuffered port. It is freed until the
-# port buffers and the fanout tree are in, and held again for setup repair.
-unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -168,7 +165,12 @@ lappend fences [fence lane1_pools [list $column_east $spine_south [expr {$column
 # target density: spread over the whole spine west of the column (target
 # density 0.35), the pools' own nets crossed each cut of it, 340 nets at
 # 100 um from the west edge.
+# Timing-driven placement keeps the buffering of its own repair_design runs,
+# scan_en's too, though the net is held at 0: in a first try it left 4
+# inverters and a chain under the port. The net is dont_touch through it.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
 
 # The fences go before repair: port and repair buffers join no group, and
 # legalization would push those of the west column out of it.
@@ -178,9 +180,30 @@ foreach fence $fences {
   odb::dbRegion_destroy $region
 }
 
-# port buffers, then slew, capacitance and fanout, then setup
+# scan_en is held at 0 in func. It is freed for the port buffers, its tree
+# and repair_design, and held again for setup repair.
+unset_case_analysis [get_ports scan_en]
+
+# port buffers, the scan_en tree, then slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 buffer_ports
+
+# scan_en's tree before repair_design, which buffers the net as a chain:
+# after placement in the third run, a path up to 71 buffers deep and 13 ns
+# long. Leaves of up to 24 scan-enable pins within 12 um, then levels of up
+# to 8 buffers; repair_design sizes the port buffer and buffers its wire to
+# the top level's buffers.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_port_loads [::fanout_tree::loads $scan_port_net]
+if {[llength $scan_port_loads] != 1} {
+  error "scan_en has [llength $scan_port_loads] loads after buffer_ports, not its port buffer alone"
+}
+set scan_port_buffer [[lindex $scan_port_loads 0] getInst]
+set scan_net [[[$scan_port_buffer findITerm Y] getNet] getName]
+puts "scan_en: [::fanout_tree::unbuffer $scan_net] buffers of global placement's repair removed"
+::fanout_tree::build [[[$scan_port_buffer findITerm Y] getNet] getName] \
+  {{24 12 BUFx4f_ASAP7_75t_R} {8 60 BUFx12f_ASAP7_75t_R} {8 400 BUFx12f_ASAP7_75t_R}} 8
+estimate_parasitics -placement
 repair_design
 
 # Synthesis ties constant inputs to one cell each; a tie with 88 loads gave
