@@ -56,11 +56,12 @@ set_max_delay -ignore_clock_latency 8000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan_en is timed in each domain against that domain's clock (the input
-# delays above). Its launch by the other domain's clock reaches the same
-# pins, which the own clock's check already bounds, and is no register
-# crossing: the crossing bounds below leave it out.
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+# delays above), and each launch also reaches the other domain's pins, which
+# is no register crossing. Every scan_en path is bounded by one shift period
+# from the pin, input delay included, which takes the place of the crossing
+# bound below (943 ps, less than the pin's own 2 ns budget).
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # Register crossing. Request, acknowledge and ready levels pass two-flop
 # synchronizers, and the address, write data and read data they qualify are
