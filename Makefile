@@ -34,6 +34,9 @@ FORCE:
 # sources of a level
 rtl = $(shell $(PYTHON) flow/common/design_files.py designs/$(1).json)
 sdc = $(wildcard constraints/$(1).*.sdc)
+# Synthesis and the OpenROAD stages read the functional constraints only, so
+# only those count in their hashes; the shift mode's SDC is sign-off's.
+flow_sdc = constraints/$(1).func.sdc
 
 # synthesis
 # Worst-case libraries; DFFHQx4 has no scan twin, and SLVT waits for the critical paths after placement.
@@ -45,7 +48,7 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 define synthesis
 $(BUILD)/$(1)/1_synth.md5: FORCE
-	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call sdc,$(1))
+	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call flow_sdc,$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.md5
 	rm -rf $(BUILD)/$(1)/orfs
@@ -77,7 +80,7 @@ STAGE_INPUTS_fulmar_em := $(BUILD)/fulmar_shard/views.md5
 define stage
 $(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4:.odb=.md5) $(STAGE_INPUTS_$(1)) FORCE
 	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3),$(1))' $$< $(STAGE_INPUTS_$(1)) \
-	  $(sort flow/common/libraries.tcl $(call helpers,$(1)) $(call sourced,$(1),$(3))) flow/$(1)/$(3).tcl $(call sdc,$(1))
+	  $(sort flow/common/libraries.tcl $(call helpers,$(1)) $(call sourced,$(1),$(3))) flow/$(1)/$(3).tcl $(call flow_sdc,$(1))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).md5 | $(BUILD)/$(1)/$(4)
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports

@@ -73,8 +73,16 @@ Findings
      - Case analysis in ``func`` only; a timed input in ``shift`` at both
        levels, with a partition budget.
      - Sign-off timing in ``shift`` at both levels: the partition meets it
-       (+3.01 ns, run route-5); the top misses it by 5.46 ns in the scratch
-       run top-snap-3, through a chain of buffers on ``scan_en`` (open).
+       (+3.01 ns, run route-5). The top missed it by 5.46 ns in the scratch
+       run top-snap-3, for two causes: ``scan_en`` reached its 5,516 loads
+       through a chain of buffers, and the shift SDC's 943 ps bound between
+       the two clocks also took ``scan_en``'s launch by one domain's clock
+       into the other's pins. The top now builds a ``scan_en`` tree before
+       repair (run top-route-4: 4 levels, 428 buffers) and bounds every
+       ``scan_en`` path by one shift period from the pin; the early sign-off
+       of top-route-4's global-route database passes sdc, constrained and
+       exceptions. The figure of the top's full run is in the run record
+       "Top clock tree and routing", fourth run.
    * - DR-07
      - A core reset clears the read-data holding register while its
        acknowledge is crossing, and the cfg side completes a read with 0.

@@ -657,3 +657,16 @@ check registers that the synchronous reset has not reached. From here on an
 RTL change needs a reason from a report, a review or a failing test, and
 the coverage checks run in CI. The partition's outline at 56% utilization
 (141.2 x 127.4 um die, 17,996 um2) is the size that the later passes keep.
+
+Changes after the freeze, each with the report that asked for it:
+
+- commit d256316, ``rtl/fulmar_lane_queue.sv``: the lane queue's assertion
+  (no write onto a waiting entry) starts at the first clock edge with the
+  registered reset low. The top's gate-level runs had failed at time 0 in
+  20 of 40 runs of each netlist (``fulmar_lane_queue.sv:95: Assertion
+  failed in fulmar_em_tb.dut.u_u_shard0.g_lane[1].u_lane.u_queue``, sign-off
+  check gatesim of the scratch run top-snap-3): the top's reset-tree flops
+  drive the partition's reset pin from their start values, so both resets
+  can read high before the reset has reached the queue. The change is in
+  simulation code only; the partition's synthesized netlist is unchanged
+  byte for byte.

@@ -189,3 +189,33 @@ produce the figure.
      - 4 router violations; DRC clean on the windows the deck ran on
      - 4,910.3 um2 top cell area, 104,211.7 um2 die, 31,276 cells
      - top_route.rst
+   * - route-5 (again)
+     - fulmar_shard
+     - full sign-off of route-5's database with the RTL of commit d256316 (the lane queue's assertion only; synthesized netlist and stages 5 to 9 rebuilt byte for byte): PASS
+     - +9.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 4,016.9 um2 cell area, 17,995.8 um2 die
+     - shard_route.rst
+   * - top-route-4
+     - fulmar_em
+     - detailed route clean; repair stage failed (DRT-1231 twice, then 1,892 router violations)
+     - -26.5 (extracted, before repair)
+     - -232.4
+     - +1.8 (FF, extracted)
+     - 0 (17 rounds)
+     - 0 router violations
+     - 347.4 x 300.0 um die, 32,299 cells
+     - top_route.rst
+   * - top-snap-4
+     - fulmar_em
+     - scratch finish, GDS and full sign-off of top-route-4's routed database (see record)
+     - -26.5
+     - -232.4
+     - +1.0 (SS)
+     - -
+     - 0 router violations; drc and lvs pass
+     - 4,970.6 um2 top cell area, 104,211.7 um2 die
+     - top_route.rst

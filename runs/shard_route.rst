@@ -269,3 +269,32 @@ at 4 threads in a second folder: its routed, repaired and finished databases,
 its netlist, views and scan-chain report are byte-identical to the first
 build's (md5sum), so route-5 repeats exactly at a fixed thread count, and
 its earlier databases and stamps replaced the one-thread ones.
+
+Views with wires, and sign-off with the changed assertion (route-5 again)
+==========================================================================
+
+The partition's Liberty views had been written without the routed wires:
+``extract_parasitics`` fills the database, and the timing engine saw only the
+pins' loads until a SPEF is read. The slow view gave 311.3 ps from
+``core_clk`` to ``rs0_valid`` at its smallest load; timed on the routed
+partition with the view's own SPEF read, the same path takes 466.7 ps
+(``delaybuf_11_core_clk`` to ``output3244``), and the clock pin's load is
+13.5 fF against the view's 2.3 fF. ``flow/common/views.tcl`` now reads the
+SPEF it writes before the model; the new slow view gives 429.2 ps at 1.44
+fF. This is what flat timing had shown as paths out of the partitions 65 ps
+worse than the top's own run.
+
+The lane queue's assertion changed in its simulation code only (commit
+d256316). Synthesis read the same netlist (``synth.v`` byte-identical), and
+the stages that it redid up to global routing wrote the placed,
+detailed-placed, clock-tree and global-route databases byte for byte as
+route-5 had (``cmp`` against copies); the stitched database differed from
+its copy from byte 12,683,714 on, and the global route made from it was
+identical again (not traced further). The stage stamps of the later,
+unchanged databases were brought up to date instead of routing again, and
+the views were written anew. Then ``make signoff-fulmar_shard``::
+
+   SIGNOFF PASS fulmar_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the figures of route-5 (setup +9.3 ps, hold +8.4 ps; the record check
+passes against ``runs/signoff.csv``).

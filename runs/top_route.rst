@@ -240,7 +240,7 @@ e34aaa8; 4 threads, 14 for detailed routing).
 Picture of the global-route usage, one pass with congestion allowed on the
 stitched database (``make congestion-picture-fulmar_em``):
 
-.. image:: ../doc/images/fulmar_em_congestion.png
+.. image:: ../doc/images/fulmar_em_congestion_run2.png
 
 The placement (``doc/images/fulmar_em_placed.png``) shows the route stage at
 the west end of the spine, lane 0's landing pools beside it and lane 1's
@@ -447,3 +447,151 @@ the random queue state trips the assertion. The assertion needs a guard that wai
 for a reset to be seen; the logic is not at fault. This is an RTL change
 (the assertion alone) after the freeze, with this report as its reason,
 and is not made yet.
+
+Fourth run (top-route-4)
+========================
+
+The top rebuilt from synthesis (``make final-fulmar_em``, 4 threads, 14 for
+detailed routing and repair) on the partition's new views, with the south
+pins' macro clearance of commit cce950a, the ``scan_en`` tree and the clock
+repairs of commit 5fee477. Four causes found on the third run and its
+scratch sign-off went into it:
+
+- The partition's timing views had been written with pin loads only:
+  ``extract_parasitics`` fills the database, and the timing engine sees the
+  wires only once a SPEF is read. The slow view gave 311 ps from
+  ``core_clk`` to ``rs0_valid`` at the smallest load, where the routed
+  partition takes 467 ps (``g_lane[0].u_lane/result_valid_reg`` to the pin,
+  in a session that reads the view's own SPEF), and a 2.3 fF clock pin
+  against 13.5 fF. This is the 65 ps by which flat timing found the paths
+  out of the partitions worse than the top's own run. ``views.tcl`` now
+  reads the SPEF it writes before the model is written (commit d256316):
+  the new slow view gives 429 ps at 1.44 fF.
+- ``scan_en``: the placement's ``repair_design`` had built a chain, and
+  timing-driven global placement had already buffered the net in the same
+  way and kept it. The net is now ``dont_touch`` through global placement;
+  after the port buffers, ``flow/common/fanout_tree.tcl`` splits its 5,516
+  loads by recursive bisection into leaves of up to 24 pins within 12 um
+  and levels of up to 8 buffers: ``fanout tree net9039: 5516 loads under 4
+  levels, 428 buffers``, about 0.5 to 0.7 ns from the pin to the leaves on
+  the global-route estimate. Two first tries stopped with an error and
+  were fixed before the run: the leaf walk took four logic inverters on
+  ``scan_en`` for buffering, and ``repair_design`` could not buffer the root
+  net with the top buffers ``dont_touch`` (``RSZ-3006``).
+- In shift mode the top's SDC bounded every path between the two clocks by
+  943 ps, which also took ``scan_en``'s launch by one domain's clock into
+  the other domain's pins: with its 2 ns input delay no tree could meet it
+  (``max_delay 0.9430`` in the third run's worst path). Every ``scan_en``
+  path is now bounded by one shift period from the pin (commit 6e05665).
+  False paths in its place had failed ``constrained`` (cross-domain paths
+  without a bound) and ``-through`` the port matched no path for
+  ``exceptions``; ``-through`` its net crashed the timer. The early
+  sign-off of this run's global-route database passes sdc, constrained and
+  exceptions.
+- Clock tree: the core reset synchronizer's first stage hung 85 um from a
+  branch buffer (``clock tree: u_reset_tree.u_sync.meta_reg/CLK 85.3 um from
+  its driver on clknet_5_16_0_core_clk_entry_regs, buffered at (185.0
+  42.3)``), and ``u_control.u_rebuild/rb_valid[3]_reg`` 57.6 um; each now
+  gets a buffer midway. Port registers averaging more than 30 ps early at
+  a clock gate or leaf get a delay buffer there; on this tree none did
+  (``port registers of core_clk, round 0: worst 29.3 ps from the mean 588.9
+  ps at slow, 0 drivers delayed``; on the third run's tree one round took
+  49.5 ps to 31.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement
+     - 428 ``scan_en`` tree buffers; ``repair_design`` 16 slew
+       violations; setup -40.0 ps on 11 endpoints before
+       ``repair_timing``, +3.0 ps after (ideal clocks)
+   * - Clock tree
+     - core_clk registers 526 to 640 ps at SS (mean 582 before, 589 after
+       one delay buffer at the register root); partitions' pins plus the
+       view's latency -44.9 to +9.4 ps from the top registers' mean at SS,
+       -7.0 to +14.1 ps at FF; setup -69.8 ps after repair, only on four
+       ``scan_in`` ports that still reach the partitions' scan inputs
+       directly before stitching; hold -36.9 ps at FF before the stitch
+       stage
+   * - Scan stitching
+     - nine chains (eight of 665 top flops and a partition chain each,
+       chain 8 with 101 cfg_clk flops); 716 hold buffers (3,448 in the third
+       run); +6.8 ps setup at SS, +7.6 ps hold at FF
+   * - Global route
+     - no overflow after 17 extra rounds (730,001 um); -33.6 ps setup before
+       repair, +6.1 ps setup and +10.0 ps hold with ``scan_en`` free after
+       the repair rounds, 15 pins over the slew limit on the estimate;
+       32,135 cells, SLVT 0.0%
+   * - Detailed route
+     - 18,875 violations after the first iteration, then 4,755, 3,738, 493,
+       190, 72, 41, 35, 33, 24, 23, 15, 1, 1 and 0 after the fifteenth (1 h
+       52 min at 14 threads, from 19:48 to 21:41). The last iterations ran
+       on a single worker each (CPU time equal to elapsed time).
+   * - Repair stage
+     - ``routed, extracted: setup -26.5 ps (TNS -232.4) at slow, hold 1.8 ps
+       at fast with scan_en free, 108 slew violations``; ``eco round 1: 108
+       pins over the slew target's limit, 107 drivers; 32 sized up, 75 given
+       a buffer``; setup repair to +5.2 ps and hold repair to +10.1 ps (30
+       hold buffers) on that extraction; ``162 instances new, resized or
+       moved, 32242 held in place; 336 nets routed again``. The router then
+       went from 6,511 to 956 violations and stopped in its third iteration
+       with ``[ERROR DRT-1231] Pin lk2_rsp_tag\[0\]_reg/SI does not have
+       access point``, a scan flop that the repair had not touched, so the
+       stage wrote no database.
+
+The repair stage now catches DRT-1231, destroys the wires of every net on
+the named pin's instance and routes again, up to three times, and runs one
+round of repair (``flow/fulmar_em/eco.tcl``). Its second run destroyed the
+five nets of ``lk2_rsp_tag[0]_reg`` and routed again (7,471, then 1,914
+violations), then stopped on ``g_port[1].u_hash/key[70]_reg/D`` the same
+way and routed again a second time. It ended with ``detailed route: 1892
+violations`` (``Error: eco.tcl, 51 detailed route left 1892 violations``),
+so the stage wrote no database. An untouched pin without
+an access point, each time on a different instance, suggests that the
+router's pin access changes when the repair's new cells are legalized
+beside such flops; the next step is to find which of the 162 new or moved
+cells stands next to each named pin.
+
+Scratch sign-off of the routed database (top-snap-4)
+====================================================
+
+As for top-snap-3: the flow's finish script, the Makefile's GDS merge and a
+full ``signoff run signoff/fulmar_em.toml -D build=FOLDER`` (``-j 6``) on
+top-route-4's routed database, in a scratch folder, with no repair stage.
+Verdict::
+
+   SIGNOFF FAIL fulmar_em (not signed off): 26 passed; failed: clocks; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+clocks failed only on its stale pending row (``nothing fails under the
+pending row fulmar_em:clocks: remove the row``): every clocks item passed,
+port skew and clock slew included, and the row is removed. The rest:
+
+- pass: lock, design, bench, coverage (99.462% lines, 99.333% branches),
+  mutants (29 of 30, 19 of 20), gatesim (20 of 20), size (23,818 cells),
+  equiv, rtl, structure, crossings, placement, macros, grid, routing,
+  power (167.0 mW, estimate), ir (0.75%, estimate), drc, lvs, corners,
+  parasitics, sdc, constrained, exceptions, levels, goals;
+- slack: ``setup/func/SS -0.026525 ns, u_control.u_rebuild/work_shard[0]_reg/QN
+  to u_control.u_rebuild/reply_word[37]_reg/D; 17 of 14400 endpoints miss``;
+  shift mode and every hold check pass (worst hold +1.0 ps at SS,
+  ``scan_in[7]`` to ``g_port[1].u_landing/g_entry[8].stored[11]_reg/SI``);
+- electrical: ``slew/func/SS: 108 pins over; worst
+  u_control.u_rebuild/_05516_/Y 0.4405 ns``, and one pin at TT
+  (``u_control.u_rebuild/kept_slot[0]_reg/SI`` 0.3424 ns);
+- record: no row for the top in ``runs/signoff.csv``.
+
+On the same scratch final database ``scripts/check_floorplan.tcl`` passes
+(682 pin shapes clear of straps, 8 macros, pin order) and
+``scripts/vt_share.tcl`` gives SLVT 0.0% of 32,299 cells. The scan shift
+simulation on its netlist passes (``PASS: every scan flop shifted once,
+24656 in 9 chains``); flat timing was not run on it.
+
+Picture of top-route-4's global-route usage: one pass with congestion
+allowed on its stitched database (the commands of ``make
+congestion-picture-fulmar_em``, run directly): mean 17.9% over gcells, 1,354
+of 315,043 gcells over 100% in that single pass, where the flow's own global
+route ended without overflow.
+
+.. image:: ../doc/images/fulmar_em_congestion.png

@@ -16,9 +16,9 @@ pools, rebuild unit, register port and four shadow SRAMs. The shard
 
 ![fulmar_em routed](doc/images/fulmar_em_routed.png)
 
-*The top's routed database of run top-route-3 (build of commit 86a3ef6)
-after a scratch finish (run top-snap-3), 347.4 x 300.0 um, drawn by
-`make picture-fulmar_em` from that database: four partitions and the four
+*The top's routed database of run top-route-4 (build of commit 6e05665)
+after a scratch finish (run top-snap-4), 347.4 x 300.0 um, drawn by
+`scripts/layout_picture.py` from that database: four partitions and the four
 shadow SRAMs (orange), the top's standard cells in the west column, the spine
 and the central column (blue).*
 
@@ -26,27 +26,29 @@ and the central column (blue).*
 
 *The partition's signed-off final database, 141.2 x 127.4 um, drawn by
 `make picture-fulmar_shard` from run route-4 (build of commit 256eaf2; run
-route-5 rebuilt it byte for byte): key banks along the south edge and bucket
-tables at the north edge (orange), standard cells (blue).*
+route-5 rebuilt it byte for byte): key banks along the south
+edge and bucket tables at the north edge (orange), standard cells (blue).*
 
 ## Status
 
-The partition figures come from its signed-off run route-5 (build of commit
-86a3ef6, byte-identical to route-4 of commit 256eaf2). The top's come from
-run top-route-3 (build of commit 86a3ef6) and from top-snap-3, a scratch
-finish, GDS and full `signoff run` of top-route-3's routed database, which
-the flow itself stopped at four routing violations; top-snap-3 is not the
-flow's own build and skipped the repair stage. Each run is recorded in
-`runs/`. This README is at the commit that adds it.
+The partition figures come from its signed-off run route-5 (build of
+commit 86a3ef6), signed off again with the RTL of commit d256316. The top's come from run top-route-4 (build of commit 6e05665) and
+from top-snap-4, a scratch finish, GDS and full `signoff run` of
+top-route-4's routed database: the flow's repair stage on that database was
+still routing when these figures were taken (see Open), so top-snap-4 is not
+the flow's own final build. Each run is recorded in `runs/`. This README is
+at the commit that adds it.
 
 The partition `fulmar_shard` is **signed off: SIGNOFF PASS** (28 checks,
-both modes). The top `fulmar_em` is **not signed off**: its flow stops at
-detailed routing, and the scratch run's verdict is SIGNOFF OPEN (23 checks pass; gatesim,
-crossings, routing, slack, clocks, electrical and record open).
+both modes). The top `fulmar_em` is **not signed off**: the flow's own final
+database does not exist yet, and on top-snap-4 every check passes but slack
+(func setup at SS), electrical (slew) and record. Its verdict line was
+SIGNOFF FAIL, on clocks only because that check's pending row was stale
+(every clocks item passed; the row is now removed); see the run record.
 
-The RTL is frozen at commit d51c265 (see the specification, "RTL freeze").
-From there on an RTL change needs a reason from a report, a review or a
-failing test. The top's gate-level simulation asks for one (see Open).
+The RTL is frozen at commit d51c265 (see the specification, "RTL freeze",
+which lists the one change since: the lane queue's assertion, commit
+d256316, asked for by the top's gate-level runs).
 
 Closed:
 - specification, interface and design review (`doc/`), with every review
@@ -56,52 +58,56 @@ Closed:
 - the top-level testbench; lock, design, bench, coverage and mutants pass at
   both levels, and coverage runs in CI;
 - constraints for `func` and `shift` at both levels;
-- the partition from synthesis to GDS (clock tree, scan chains stitched along
-  the tree's leaves, global and detailed routing, a repair stage on the
-  routed database's extraction, fillers, GDS) and its hand-off views
-  (abstract, Liberty and SPEF for each corner, netlist, SDC for each mode);
-- the partition's full `signoff run`: SIGNOFF PASS (run route-5);
+- the partition from synthesis to GDS and its hand-off views (abstract,
+  Liberty and SPEF for each corner, netlist, SDC for each mode); the
+  Liberty views now carry the routed wires (they had been written with pin
+  loads only, 156 ps short on the outputs at SS);
+- the partition's full `signoff run`: SIGNOFF PASS (run route-5, again with
+  the RTL of commit d256316);
 - the partition's scan shift simulation on its final netlist (two chains,
   4,809 flops), SLVT share (0.1%) and floorplan check (utilization);
-- the top's floorplan for routing (DR-11): global routing without overflow;
-- the top's pins clear of the supply straps (the second run's 57 stuck M6
-  violations): detailed routing of top-route-3 went from 21,073 violations
-  to 4;
+- the top from synthesis through detailed routing in the flow
+  (top-route-4): global routing without overflow, detailed routing to 0
+  violations, with a `scan_en` fanout tree and the south pins clear of the
+  memories;
+- on top-snap-4: gatesim, crossings, clocks, routing, shift-mode timing,
+  hold, LVS and the rest pass (see the run record);
 - the top's scan shift simulation on the scratch final netlist of
-  top-route-3 (nine chains, 24,656 flops);
+  top-route-4, and its floorplan check (pins clear of straps and macros, no
+  plain channel);
 - the four-state reset simulation (with Yosys elaborating the RTL first).
 
 Open (each in `signoff/pending`, with its figure and cause):
-- the top's flow stops at detailed routing on four violations: two south
-  pins stood at the shadow SRAMs' edges. The pin placement now keeps 0.3 um
-  from a memory's edge (commit cce950a), not yet routed;
-- the top's `scan_en` net is a chain of up to 71 buffers after placement, so
-  shift-mode setup misses by 5.46 ns at SS on 5,516 endpoints (top-snap-3);
-  it needs a tree. Func setup misses by 47.9 ps and 307 pins break the slew
-  limit at SS on that database, which skipped the repair stage;
-- the top's gate-level simulation fails at time 0 in 20 of the 40 runs of
-  each netlist: the lane queue's assertion reads resets that the top's reset
-  tree holds at random values before the first clock edge (an RTL change to
-  the assertion);
-- the top's register-port crossings are not matched by the configuration's
-  `[[crossing]]` entries; core_clk port skew is 49.9 ps against 47.15 ps and
-  one reset-synchronizer clock pin reads 74.9 ps of slew at TT;
-- flat timing across the hierarchy on top-snap-3 fails: 474 paths out of the
-  partitions miss by up to 64.7 ps at SS, which the partition's Liberty view
-  hides from the top's own run (-48.0 ps), and shift misses through the
-  `scan_en` chain; hold agrees (+2.0 ps at FF);
+- the top's repair stage (slew drivers, setup and hold repair on the
+  extraction, then routing of the changed nets): its first run stopped in
+  the router with DRT-1231 on a pin it had not touched
+  (`lk2_rsp_tag[0]_reg/SI`); the stage now destroys that instance's wires
+  and routes again, and that run it later ended with 1,892 router violations after its retries, so
+the stage failed and wrote no database. Before routing again it had taken setup from -26.5 ps to +5.2 ps
+  and hold to +10.1 ps on the extraction, and sized or buffered the 107
+  drivers of the 108 slew pins;
+- so on top-snap-4: func setup misses by 26.5 ps at SS on 17 endpoints
+  (`u_control.u_rebuild/work_shard[0]_reg` to `reply_word[37]_reg`), and
+  108 pins break the slew limit at SS (one at TT);
 - the flow's own final top database, its full sign-off, its record row in
   `runs/signoff.csv` and the ECO for the late kit update;
+- flat timing across the hierarchy (see the target table);
 - the partition's pins are not in bus index order, since ordered bus groups
   overflowed global routing beside the memories at its edges;
 - the four-state reset simulation runs in Icarus only after Yosys has
   elaborated the RTL.
 
+Weaknesses found on the way and not yet removed: a stage's hash includes
+its thread count, so `THREADS=N` on the command line rebuilds a level from
+synthesis; and a stage's hash follows the previous stage's hash, not its
+database, so an input change that leaves a database unchanged still redoes
+every later stage.
+
 ## Targets and results
 
 Bench figures are from the testbench on the RTL (`signoff run --only bench`).
 Partition figures are from its signed-off run route-5; top figures from the
-scratch sign-off run top-snap-3 of run top-route-3's routed database (no
+scratch sign-off run top-snap-4 of run top-route-4's routed database (no
 repair stage), so they are not the flow's own result.
 
 | Target | Limit | fulmar_shard | fulmar_em | Source |
@@ -109,21 +115,21 @@ repair stage), so they are not the flow's own result.
 | Sustained lookups per cycle | at least 3.8 | | 3.999 | bench, test=workload |
 | Lookup latency (cycles) | at most 14 | | 12 | bench, test=latency |
 | Insert to commit (cycles) | at most 300 | | 269 | bench, test=insert |
-| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | -47.9 ps (23 endpoints) | sign-off slack |
-| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | -5.459 ns (scan_en chain) | sign-off slack |
-| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +2.0 ps (FF) | sign-off slack |
-| Slew at SS | at most 320 ps | met | 307 pins over, worst 496 ps | sign-off electrical |
-| Clock pin slew at TT | at most 60 ps | met (37 ps worst) | 74.9 ps (one pin) | sign-off clocks |
+| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | -26.5 ps (17 endpoints) | sign-off slack |
+| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | met | sign-off slack |
+| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +1.0 ps (SS, scan_in[7] to a landing-pool SI) | sign-off slack |
+| Slew at SS | at most 320 ps | met | 108 pins over, worst 440.5 ps | sign-off electrical |
+| Clock pin slew at TT, port skew | at most 60 ps, 47.15 ps | met | met | sign-off clocks |
 | Partition utilization | 56% | 56.15% placed, 58.8% final | | check_floorplan, sign-off placement |
 | Plain channels between partitions | at most 10 um | | none (abutted) | check_floorplan |
-| SLVT share | at most 25% | 0.1% (14 cells) | 0.0% (3 cells) | scripts/vt_share.tcl |
+| SLVT share | at most 25% | 0.1% (14 cells) | 0.0% (4 cells) | scripts/vt_share.tcl |
 | Static IR drop | 1.0% partition, 2.0% top | 0.39% (estimate: SRAM power from the project's per-macro figures) | 0.75% (estimate: SRAM power from the project's per-macro figures) | sign-off ir |
-| Power, workload | | 33.2 mW (estimate: SRAM power from the project's per-macro figures) | 166.7 mW (estimate: each partition at its own 33.2 mW, SRAMs from per-macro figures) | sign-off power |
-| Routing violations, DRC, LVS | clean | clean | 4 router violations; DRC clean on the 217 of 1,085 windows the deck ran on; LVS clean (metal traced to the pins; the kit has no LVS deck) | sign-off routing, drc, lvs |
+| Power, workload | | 33.2 mW (estimate: SRAM power from the project's per-macro figures) | 167.0 mW (estimate: each partition at its own 33.2 mW, SRAMs from per-macro figures) | sign-off power |
+| Routing violations, DRC, LVS | clean | clean | routing clean; drc passes (258 rules run); LVS clean (metal traced to the pins; the kit has no LVS deck) | sign-off routing, drc, lvs |
 | Cells (synthesized) | ceiling 44,000 / 36,000 | 22,565 | 23,818 | sign-off size |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
-| Flat timing across the hierarchy | slack at least 0 | | -64.7 ps func setup at SS (paths out of the partitions), hold +2.0 ps; fails (top-snap-3) | scripts/flat_timing.sh |
+| Flat timing across the hierarchy | slack at least 0 | | not run on top-snap-4; failed on top-snap-3 (-64.7 ps out of the partitions, from the views without wires, since fixed) | scripts/flat_timing.sh |
 | Late kit update by ECO | every target on the new kit | not started | not started | |
 
 ## Building and testing
