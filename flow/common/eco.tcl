@@ -120,6 +120,86 @@ proc unrouted_nets {what} {
   return $missing
 }
 
+# Vt swaps first, where a level asks for them (eco_vt_first): the kit's
+# three Vt flavours of a cell share one layout but for the implant layers,
+# so a swap keeps every wire and needs no new routing. Drivers of nets over
+# the slew limit take the next faster flavour of the same size while that
+# helps, and setup repair swaps Vt alone. Where setup, hold and slew then
+# hold, the rounds below find nothing to do and the routing stays as it is:
+# in the top's fourth run, routing again after a repair of 162 instances
+# stopped on pins without an access point that the repair had not touched.
+if {![info exists eco_vt_first]} {
+  set eco_vt_first 0
+}
+proc vt_flavours {master} {
+  # the faster flavours of the same cell, nearest first
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master all base vt]} {
+    return {}
+  }
+  set faster [dict get {R {L SL} L {SL} SL {}} $vt]
+  return [lmap flavour $faster { expr {[llength [get_lib_cells -quiet ${base}_ASAP7_75t_$flavour]] ? "${base}_ASAP7_75t_$flavour" : [continue]} }]
+}
+if {$eco_vt_first} {
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth] [$inst getLocation]]
+  }
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  # slew: the driver of each net over the limit, by its extracted slew; the
+  # wires stay, so the limit itself is the aim
+  set swapped_slew 0
+  set vt_drivers {}
+  foreach line [split [read [set file [open $reports/${stage}_slew_routed.rpt]]] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all pin]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        dict set vt_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+      }
+    }
+  }
+  close $file
+  dict for {inst_name net_name} $vt_drivers {
+    set inst [get_cells $inst_name]
+    set net [get_nets $net_name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    foreach flavour [vt_flavours $master] {
+      if {[net_slew $net] <= 320.0} break
+      replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+    }
+    if {[get_name [get_lib_cells -of_objects $inst]] ne $master} {
+      incr swapped_slew
+    }
+  }
+  # setup: Vt swaps only
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  # every change must be a flavour of the same cell in the same place
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      error "the Vt swaps added [$inst getName]; they may only change flavours"
+    }
+    lassign [dict get $masters_before $name] master width location
+    set now [[$inst getMaster] getName]
+    if {$now eq $master} continue
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] \
+        || [[$inst getMaster] getWidth] != $width || [$inst getLocation] ne $location} {
+      error "the Vt swaps changed $name from $master to $now; they may only change flavours"
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "the Vt swaps removed instances; they may only change flavours"
+  }
+  puts "Vt swaps: $swapped instances, $swapped_slew of them drivers of nets over the slew limit"
+  lappend summary "Vt swaps on the routed wires: $swapped instances, $swapped_slew of them drivers of nets over the slew limit"
+  lappend summary [figures "after the Vt swaps"]
+  report_check_types -max_slew -violators > $reports/${stage}_slew_routed.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -fields {slew cap} > $reports/${stage}_setup_vt.rpt
+}
+
 # Rounds of repair and routing, each judged on a new extraction, until
 # setup, hold and slew hold or the rounds run out.
 set label routed

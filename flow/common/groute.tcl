@@ -9,6 +9,18 @@ set_wire_rc -signal -layer $signal_rc_layer
 set ::clock_tree_built 1
 read_sdc constraints/$::env(FLOW_LEVEL).func.sdc
 
+# Margins of this stage's repair: a level may ask for more than the later
+# stages' margins, where its routed wires come out slower than the global
+# route's estimate (route_setup_margin in ps, route_slew_margin in percent
+# of the slew limit). Without them the stage repairs with setup_margin and
+# the slew limit itself.
+if {![info exists route_setup_margin]} {
+  set route_setup_margin $setup_margin
+}
+if {![info exists route_slew_margin]} {
+  set route_slew_margin 0
+}
+
 # congestion stops the stage
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
@@ -29,20 +41,20 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set setup [sta::worst_slack -max]
   unset_case_analysis [get_ports scan_en]
   set hold [sta::worst_slack -min]
-  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+  if {$setup >= $route_setup_margin - $setup_margin && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
     set_case_analysis 0 [get_ports scan_en]
     break
   }
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $route_slew_margin
   set_case_analysis 0 [get_ports scan_en]
   if {$round > 1} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_$round.rpt

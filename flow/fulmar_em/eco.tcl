@@ -7,6 +7,8 @@ read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 set eco_slew_margin 10
 # rounds of repair, routing and extraction at most
 set eco_rounds 1
+# Vt swaps on the routed wires first; routing again only for what they leave
+set eco_vt_first 1
 
 # The router's repair pass can stop on a pin that the repair did not touch:
 # in the fourth run, ten minutes in, with [ERROR DRT-1231] Pin

@@ -59,6 +59,12 @@ set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 30
 set scan_chains 9
+# Global-route repair aims further ahead at the top: in the fourth run its
+# estimate gave +6.1 ps of setup, and the routed, extracted database -26.5 ps
+# (17 endpoints in the control unit), with 108 pins over the slew limit at
+# the slow corner (worst 440 ps) where the estimate had none.
+set route_setup_margin 40
+set route_slew_margin 20
 
 # routing: the placement's layer adjustment, and repair rounds on global routes.
 # The top's cells are sparse (a target density of 0.45 inside the fences), so
