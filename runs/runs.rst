@@ -219,3 +219,13 @@ produce the figure.
      - 0 router violations; drc and lvs pass
      - 4,970.6 um2 top cell area, 104,211.7 um2 die
      - top_route.rst
+   * - route-6
+     - fulmar_shard
+     - full sign-off: PASS (second rebuild on a new machine, every figure of route-5)
+     - +9.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 4,016.9 um2 cell area, 17,995.8 um2 die
+     - shard_route.rst

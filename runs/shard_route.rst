@@ -298,3 +298,45 @@ the views were written anew. Then ``make signoff-fulmar_shard``::
 
 with the figures of route-5 (setup +9.3 ps, hold +8.4 ps; the record check
 passes against ``runs/signoff.csv``).
+
+Second rebuild on a new machine (route-6)
+=========================================
+
+The build folder was lost again with the machine, and the partition was
+rebuilt from synthesis with ``make final-fulmar_shard views-fulmar_shard``
+at commit a4a7564 (4 threads, 8 for detailed routing and repair; 83 minutes
+to the views, from 02:45 to 04:08). Its global-route stage reads new optional
+margins that the partition leaves at their defaults, so it repaired as
+before: ``global route, repair round 2: setup 10.9 ps (TNS 0.0), hold 8.9
+ps with scan_en free, 0 slew violations``. The repair stage ended at ``round
+2, extracted: setup 9.3 ps (TNS 0.0) at slow, hold 10.2 ps at fast with
+scan_en free, 0 slew violations``, as in route-5. ``signoff run
+signoff/fulmar_shard.toml -j 8``::
+
+   SIGNOFF PASS fulmar_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +9.3 ps, hold +8.4 ps, 22,565 synthesized cells, 4,016.9 um2 of
+cells, 305,180 um of wire and 33.2 mW (estimate): every figure of route-5,
+and the record check passed on them. On the same final database: the scan
+shift simulation (``make scan-sim-fulmar_shard``: ``PASS: every scan flop
+shifted once, 4809 in 2 chains``), SLVT 0.1% (14 of 27,419 cells), and
+``check_floorplan.tcl`` failing only on the bus order of the partition's
+pins, which stays open.
+
+Vt swaps on the routed wires (probe)
+====================================
+
+A scratch run of the repair stage on route-6's routed database, with the
+Vt swaps first (``eco_vt_first``, which the partition's own flow leaves
+off; ``/var/cache`` scratch folder, not in the flow). The kit's R, L and SL
+flavours of a cell differ only in their implant layers (the LEFs' pin and
+blockage shapes are equal), so a swap needs no new routing::
+
+   routed, extracted: setup -5.0 ps (TNS -5.0) at slow, hold 4.6 ps at fast with scan_en free, 48 slew violations
+   Vt swaps: 23 instances, 22 of them drivers of nets over the slew limit
+   after the Vt swaps: setup 9.9 ps (TNS 0.0) at slow, hold 4.6 ps at fast with scan_en free, 0 slew violations
+
+The stage then had nothing to route. The partition keeps its signed-off
+flow, which sizes and buffers the same drivers and routes 107 nets again in
+two rounds; the top, whose rerouting had stopped on pins without an access
+point, takes the swaps first.

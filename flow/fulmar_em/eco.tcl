@@ -1,53 +1,91 @@
-# Top repair on the routed, extracted database, then detailed routing again
+# Top repair on the routed, extracted database, by Vt swaps alone
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 # the slew repair aims this many percent under the 320 ps slew limit
 set eco_slew_margin 10
-# rounds of repair, routing and extraction at most
-set eco_rounds 1
-# Vt swaps on the routed wires first; routing again only for what they leave
+# No round of sizing, buffering and routing again: at the top, the router's
+# incremental passes stopped each time on a pin without an access point
+# ([ERROR DRT-1231], lk2_rsp_tag[0]_reg/SI and g_port[1].u_hash/key[70]_reg/D
+# in the fourth run, g_port[2].u_hash/key[50]_reg/D in the fifth), and
+# destroying that instance's wires and routing again did not end it.
+set eco_rounds 0
+# Vt swaps on the routed wires: the kit's flavours of a cell share one
+# layout but for the implant layers, so no wire changes
 set eco_vt_first 1
+source flow/common/eco.tcl
 
-# The router's repair pass can stop on a pin that the repair did not touch:
-# in the fourth run, ten minutes in, with [ERROR DRT-1231] Pin
-# lk2_rsp_tag\[0\]_reg/SI does not have access point. The wires of every net
-# on that pin's instance go, and the router runs again, up to three times.
-# The message reaches Tcl only as its number, so the pin is read from the
-# stage's log, which is this process's standard output.
-rename detailed_route ::fulmar_detailed_route
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {::fulmar_detailed_route {*}$args} message]} {
-      return
+# Hold, by Vt alone: a cell on a path under hold_target at the fast corner
+# (scan_en free) takes the next slower flavour of itself, the launching
+# register first, where setup at the slow corner keeps its margin (or its
+# figure, if that was below the margin already) and the cell's own nets stay
+# under the slew limit. In the fifth run the routed database missed hold by
+# 1.8 ps on a scan path that already held four hold buffers.
+set hold_target 3.0
+set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -scene slow])}]
+proc output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      set worst [expr {max($worst, [net_slew $net])}]
     }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error $message
+  }
+  return $worst
+}
+unset_case_analysis [get_ports scan_en]
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
-    set log [file readlink /proc/[pid]/fd/1]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "detailed_route stopped with DRT-1231, and $log names no pin"
-    }
-    set pin [lindex $pins end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose instance is not in the database"
-    }
-    set destroyed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+  }
+  lappend hold_paths [get_full_name [get_property $path endpoint]] $cells
+}
+set swapped_hold {}
+foreach {endpoint_name cell_names} $hold_paths {
+  set endpoint [get_pins $endpoint_name]
+  foreach name $cell_names {
+    if {[get_property $endpoint slack_min] >= $hold_target} break
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master all base vt]} continue
+    foreach flavour [dict get {SL {L R} L {R}} $vt] {
+      if {[llength [get_lib_cells -quiet ${base}_ASAP7_75t_$flavour]] == 0} continue
+      set hold_before [get_property $endpoint slack_min]
+      replace_cell $inst [lindex [get_lib_cells ${base}_ASAP7_75t_$flavour] 0]
+      set_case_analysis 0 [get_ports scan_en]
+      set setup_now [sta::worst_slack -max -scene slow]
+      set slew_now [output_slew $inst]
+      unset_case_analysis [get_ports scan_en]
+      if {$setup_now < $setup_floor || $slew_now > 320.0 || [get_property $endpoint slack_min] <= $hold_before} {
+        replace_cell $inst [lindex [get_lib_cells $master] 0]
+        break
       }
+      dict set swapped_hold $name ${base}_ASAP7_75t_$flavour
+      set master ${base}_ASAP7_75t_$flavour
+      if {[get_property $endpoint slack_min] >= $hold_target} break
     }
-    puts "detailed route stopped on $pin without an access point (DRT-1231), attempt $attempt: wires of $destroyed nets on [$inst getName] destroyed, routing again"
   }
 }
-source flow/common/eco.tcl
+set_case_analysis 0 [get_ports scan_en]
+puts "Vt swaps for hold: [dict size $swapped_hold] instances on [expr {[llength $hold_paths] / 2}] paths under $hold_target ps"
+dict for {name master} $swapped_hold {
+  puts "  $name -> $master"
+}
+lappend summary "Vt swaps for hold: [dict size $swapped_hold] instances to slower flavours on [expr {[llength $hold_paths] / 2}] paths under $hold_target ps"
+lappend summary [figures "after the Vt swaps for hold"]
+
+write_db $::env(FLOW_OUTPUT)
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -fields {slew cap} > $reports/${stage}_setup.rpt
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -violators > $reports/${stage}_slew.rpt
+set file [open $reports/${stage}_summary.txt w]
+puts $file [join $summary \n]
+close $file
