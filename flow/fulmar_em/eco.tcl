@@ -14,6 +14,69 @@ set eco_rounds 0
 # Vt swaps on the routed wires: the kit's flavours of a cell share one
 # layout but for the implant layers, so no wire changes
 set eco_vt_first 1
+
+# Every routed net keeps its wires through this stage.
+set wired_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_nets $net
+  }
+}
+
+# The shared stage's setup repair by Vt (repair_timing -sequence vt_swap)
+# destroys the wires of the nets on each cell it swaps: in the fifth run's
+# first build its three swaps left six nets in u_control.u_rebuild without
+# wires, which sign-off's parasitics check found. Here those swaps go through
+# replace_cell, which keeps them: on each path under setup_margin at the slow
+# corner, cells take the next faster flavour of themselves, nearest the
+# endpoint first, while the endpoint gains and hold at the fast corner
+# (scan_en free) stays at or above its figure before.
+rename repair_timing ::fulmar_repair_timing
+proc repair_timing {args} {
+  set at [lsearch -exact $args -sequence]
+  if {$at < 0 || [lindex $args [expr {$at + 1}]] ne "vt_swap"} {
+    return [::fulmar_repair_timing {*}$args]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set hold_floor [expr {min(0.0, [sta::worst_slack -min -scene fast])}]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_paths {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $::setup_margin] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
+      }
+    }
+    lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
+  }
+  set swapped 0
+  foreach {endpoint_name cell_names} $setup_paths {
+    set endpoint [get_pins $endpoint_name]
+    foreach name $cell_names {
+      if {[get_property $endpoint slack_max] >= $::setup_margin} break
+      set inst [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      foreach flavour [vt_flavours $master] {
+        set setup_before [get_property $endpoint slack_max]
+        replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+        unset_case_analysis [get_ports scan_en]
+        set hold_now [sta::worst_slack -min -scene fast]
+        set_case_analysis 0 [get_ports scan_en]
+        if {$hold_now < $hold_floor || [get_property $endpoint slack_max] <= $setup_before} {
+          replace_cell $inst [lindex [get_lib_cells $master] 0]
+          break
+        }
+        incr swapped
+        set master $flavour
+        if {[get_property $endpoint slack_max] >= $::setup_margin} break
+      }
+    }
+  }
+  puts "Vt swaps for setup: $swapped on [expr {[llength $setup_paths] / 2}] paths under $::setup_margin ps"
+}
+
 source flow/common/eco.tcl
 
 # Hold, by Vt alone: a cell on a path under hold_target at the fast corner
@@ -79,6 +142,16 @@ dict for {name master} $swapped_hold {
 }
 lappend summary "Vt swaps for hold: [dict size $swapped_hold] instances to slower flavours on [expr {[llength $hold_paths] / 2}] paths under $hold_target ps"
 lappend summary [figures "after the Vt swaps for hold"]
+
+set unwired {}
+foreach net $wired_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "[llength $unwired] routed nets lost their wires in this stage: [lrange $unwired 0 9]"
+}
 
 write_db $::env(FLOW_OUTPUT)
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -fields {slew cap} > $reports/${stage}_setup.rpt
