@@ -183,8 +183,57 @@ beyond the top's own sign-off:
   paths from ``scan_en`` into the partitions (-6.219 ns at SS), through the
   same chain of buffers on the top's ``scan_en`` net.
 
-Not run yet
-===========
+Run on the flow's own final databases (top-route-5)
+===================================================
 
-- The flat run on the flow's own final top database, which does not exist
-  yet (top-snap-3 skipped the repair stage).
+``make flat-timing`` on the sign-off runs of route-6 (partition) and
+top-route-5 (top), the partition's views written with their wires and one
+corner a session. Each of the six sessions took about 95 s. Table
+(``build/flat_timing/table.rst``, slack in ns)::
+
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   func   SS      setup  -0.019    -0.095    +0.009   -0.027      -0.016    -0.019  -0.003  +0.011
+   func   SS      hold   -0.029    -0.029    +0.010   -0.039      -0.029    +0.146  +0.042  +0.028
+   func   FF      setup  +0.161    0.000     +0.189   -0.028      +0.213    +0.315  +0.161  +0.243
+   func   FF      hold   -0.010    -1.247    +0.002   -0.012      -0.010    +0.050  +0.023  +0.008
+   func   TT      setup  +0.095    0.000     +0.137   -0.042      +0.127    +0.191  +0.095  +0.194
+   func   TT      hold   -0.003    -0.013    +0.015   -0.018      -0.003    +0.086  +0.036  +0.018
+   shift  SS      setup  +0.630    0.000     +0.630   -0.000      +0.630    +3.944  +7.479  +9.068
+   shift  SS      hold   -0.029    -0.029    +0.010   -0.039      -0.029    +0.146  +0.042  +0.028
+   shift  FF      setup  +0.795    0.000     +0.795   +0.000      +0.795    +5.652  +7.643  +9.300
+   shift  FF      hold   -0.010    -1.247    +0.002   -0.012      -0.010    +0.050  +0.023  +0.008
+   shift  TT      setup  +0.737    0.000     +0.737   +0.000      +0.737    +5.041  +7.577  +9.251
+   shift  TT      hold   -0.003    -0.013    +0.015   -0.018      -0.003    +0.086  +0.036  +0.018
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+
+The run fails (``flat_timing: FAIL``) on func setup at SS and on hold at
+every corner:
+
+- Setup at SS, -18.6 ps on 5 endpoints into the partitions
+  (``u_route/request_tag[10]_reg/QN`` to
+  ``u_shard3/g_lane[0].u_lane/input_tag[10]_reg/D``), -15.5 ps on 4 top
+  endpoints (``lk3_rsp_action[8]_reg/QN`` to the output port
+  ``lk3_rsp_action[8]``) and -3.3 ps on one path out of a partition to
+  ``scan_out[4]``. The top's own run reads +8.9 ps. The paths into the
+  partitions are 27 ps worse flat: the partition's view still does not
+  give the capture registers' clock arrival exactly.
+- Hold: -28.9 ps at SS (``scan_in[7]`` to
+  ``g_port[1].u_landing/g_entry[8].stored[11]_reg/SI``), -10.4 ps at FF on
+  282 endpoints (lookup key inputs such as ``lk1_req_key[94]`` to
+  ``g_port[1].u_ingress/head_key[94]_reg/D``) and -3.0 ps at TT
+  (``scan_in[2]`` to ``u_reset_tree.u_sync.meta_reg/SI``). The worst hold
+  miss at each corner starts at an input port (the other failing endpoints
+  were not listed one by one); the groups into, out of and inside the
+  partitions meet hold at every corner.
+  The ports' delays count from the clock arrival of a reference register,
+  the one nearest the mean arrival; flat, that register is a partition's
+  (``u_shard1/g_lane[0].u_lane/read_request[14]_reg/CLK`` at SS, 496 ps,
+  where the top's landing-pool register captures at 646 ps), so the port
+  budgets differ from the top's own run, which reads +9.8 ps on the same
+  SS path. Whether the flat reference or the top's is the right one for the
+  chip's integrator has not been settled; the misses stand as found.
+- Paths inside the partitions keep +10.6 ps of setup and +2.8 ps of hold
+  at SS flat (+8 ps of hold at FF).
+

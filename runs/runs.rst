@@ -229,3 +229,13 @@ produce the figure.
      - 0
      - 4,016.9 um2 cell area, 17,995.8 um2 die
      - shard_route.rst
+   * - top-route-5
+     - fulmar_em
+     - full flow to GDS (repair stage by Vt swaps, no routing again) and full sign-off: PASS
+     - +8.9
+     - 0
+     - +1.5 (FF)
+     - 0 (17 rounds)
+     - 0 router violations; drc and lvs pass
+     - 4,980.3 um2 top cell area, 104,211.7 um2 die, 32,343 cells
+     - top_route.rst

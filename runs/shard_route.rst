@@ -336,7 +336,10 @@ blockage shapes are equal), so a swap needs no new routing::
    Vt swaps: 23 instances, 22 of them drivers of nets over the slew limit
    after the Vt swaps: setup 9.9 ps (TNS 0.0) at slow, hold 4.6 ps at fast with scan_en free, 0 slew violations
 
-The stage then had nothing to route. The partition keeps its signed-off
+The stage then had nothing to route. Its one setup swap went through
+``repair_timing -sequence vt_swap``, which (as the top's fifth run showed
+later) destroys the wires of the nets on each cell it swaps, so in this probe's
+database the nets on that one cell will have lost their wires too (not checked there); the probe's database was not signed off. The partition keeps its signed-off
 flow, which sizes and buffers the same drivers and routes 107 nets again in
 two rounds; the top, whose rerouting had stopped on pins without an access
 point, takes the swaps first.

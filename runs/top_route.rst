@@ -595,3 +595,144 @@ of 315,043 gcells over 100% in that single pass, where the flow's own global
 route ended without overflow.
 
 .. image:: ../doc/images/fulmar_em_congestion.png
+
+Fifth run (top-route-5)
+=======================
+
+The machine was replaced and the build folder lost, so both levels were
+rebuilt from committed files: the partition first (run route-6 in the
+partition's record, every figure of route-5), then the top with ``make
+final-fulmar_em`` at commit a4a7564 (4 threads, 14 for detailed routing and
+repair), from 04:08. Two changes went into it, both from the fourth run:
+
+- The global-route stage's repair aims 40 ps ahead in setup and keeps 20%
+  under the slew limit at the top (``route_setup_margin``,
+  ``route_slew_margin``; the partition keeps its margins). In the fourth run
+  the estimate had read +6.1 ps where the routed, extracted database read
+  -26.5 ps with 108 slew pins.
+- The repair stage swaps Vt first on the routed wires (``eco_vt_first``):
+  drivers of nets over the slew limit take the next faster flavour of the
+  same cell, and setup repair runs with Vt swaps alone
+  (``repair_timing -sequence vt_swap``). The kit's R, L and SL flavours share
+  one layout but for the implant layers, so nothing is routed again; the
+  stage checks that each changed instance kept its place, width and cell
+  and only changed flavour. Sizing, buffers and routing again follow only
+  for what the swaps leave.
+
+Stages 2 to 8 repeated the fourth run's figures (same ``scan_en`` tree of
+428 buffers, clock-tree setup -69.8 ps and hold -36.9 ps before stitching,
+stitching to +6.8 ps setup and +7.6 ps hold). Global routing again needed 17
+extra rounds and ended without overflow (730,001 um). Its repair took
+setup from -33.6 ps to +1.2 ps in the first round and +16.8 ps in the
+second (hold +10.0 ps with ``scan_en`` free, no slew pin on the estimate);
+rounds 3 and 4 changed nothing, so the 40 ps aim was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Global route
+     - no overflow after 17 extra rounds (730,001 um); -33.6 ps setup before
+       repair, +16.8 ps setup and +10.0 ps hold with ``scan_en`` free after
+       the repair rounds, no slew pin on the estimate; 32,343 cells, SLVT
+       0.0%
+   * - Detailed route
+     - 20,093 violations after the first iteration, then 4,618, 3,570, 488,
+       179, 84, 36, 26, 26 and 0 after the tenth (1 h 48 min at 14 threads,
+       from 04:38 to 06:25; 413,871 vias)
+   * - Repair stage, first run
+     - ``routed, extracted: setup -9.0 ps (TNS -9.4) at slow, hold -1.8 ps
+       at fast with scan_en free, 52 slew violations``; ``Vt swaps: 55
+       instances, 52 of them drivers of nets over the slew limit``; ``after
+       the Vt swaps: setup 10.5 ps (TNS 0.0) at slow, hold -1.8 ps at fast
+       with scan_en free, 0 slew violations``. The hold miss sent the stage
+       into its round of repair: 86 instances new or moved (hold buffers),
+       172 nets routed again; the router went to 870 violations and stopped
+       in its second iteration with ``[ERROR DRT-1231] Pin
+       g_port\[2\].u_hash/key\[50\]_reg/D does not have access point``, a
+       register that neither the swaps nor the repair had changed (SDFHx1,
+       two loads, 30 ps of slew). The retry destroyed its five nets and
+       routed again; that run was stopped in its first pass after 10
+       minutes.
+   * - Repair stage, second build
+     - the same swaps, then 6 launching registers to their RVT flavour on
+       the 7 paths under 3 ps of hold, and no routing: ``after the Vt swaps
+       for hold: setup 10.5 ps (TNS 0.0) at slow, hold 1.5 ps at fast with
+       scan_en free, 0 slew violations``. Sign-off's parasitics check then
+       failed on it (``6 of 33557 loaded nets have no or partial
+       parasitics``, all in ``u_control.u_rebuild``): the three setup swaps
+       of ``repair_timing -sequence vt_swap`` (``place6320``, ``_05888_``,
+       ``place6002`` to SLVT) had destroyed the wires of the nets on those
+       cells, where ``replace_cell`` keeps them. That sign-off run was
+       stopped.
+   * - Repair stage, as built
+     - the setup swaps now go through ``replace_cell`` (nearest the endpoint
+       first, while the endpoint gains and hold does not fall), and the
+       stage fails if any routed net has lost its wires: ``Vt swaps for
+       setup: 3 on 3 paths under 5 ps``; ``after the Vt swaps for hold:
+       setup 8.9 ps (TNS 0.0) at slow, hold 1.5 ps at fast with scan_en
+       free, 0 slew violations`` (commit a93d094; 4 minutes)
+
+Both misses of hold were scan paths into a register's SI pin:
+``g_port[1].u_egress.spill_action[19]_reg`` through four hold buffers
+(BUFx2, already RVT) to ``u_control.u_rebuild/member_hash[50]_reg/SI``, -1.8
+ps, and ``u_control.u_rebuild/rb_inject[0]_reg`` straight to
+``present[1]_reg/SI``, -0.3 ps. Only the launching registers had a slower
+flavour left. The stage now runs no round of sizing, buffering and routing
+at the top (``eco_rounds 0``): in three runs of that round the router
+stopped on a pin without an access point, on a different register each
+time. What the Vt swaps cannot mend is left for sign-off to show.
+
+The stage's new wire check was seen to fail on the bad case: a scratch run
+of the stage with the ``replace_cell`` setup swaps left out, so that
+``repair_timing`` swapped Vt itself, stopped with ``6 routed nets lost their
+wires in this stage: u_control.u_rebuild/net6320
+u_control.u_rebuild/_01284_ u_control.u_rebuild/_01285_
+u_control.u_rebuild/_03877_ u_control.u_rebuild/net6002
+u_control.u_rebuild/net6323``.
+
+Sign-off of the final database (top-route-5)
+============================================
+
+``signoff run signoff/fulmar_em.toml -j 14 --record`` on the flow's own
+final database and GDS of top-route-5 (about 20 minutes, drc the longest at
+1,170 s), with the partition's run route-6 in ``build/signoff/fulmar_shard``::
+
+   SIGNOFF PASS fulmar_em: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+record was not applicable because this run wrote the top's first 18 figures
+to ``runs/signoff.csv``; later runs are compared with them. The figures:
+
+- slack: setup at SS +8.9 ps in ``func``
+  (``u_control.u_rebuild/work_shard[0]_reg/QN`` to ``reply_word[40]_reg/D``),
+  +630 ps in ``shift``; worst hold +1.5 ps at FF in both modes
+  (``u_control.u_rebuild/kept[3]_reg/QN`` to ``member_hash[27]_reg/SI``),
+  +9.8 ps at SS (``scan_in[7]`` to a landing-pool SI), +14.8 ps at TT;
+- electrical: no pin over the slew limit, worst ``place7453/Y`` at 319.4 ps
+  at SS against 320 ps; worst load 9.9 fF against 23.04 fF;
+- clocks: port skew of ``core_clk`` 36.8 ps at SS (limit 47.15 ps), clock
+  pin slew 40.7 ps at TT (limit 60 ps);
+- power 167.0 mW at TT on the workload, IR drop 0.75% (both estimates: the
+  SRAMs' power from the project's per-macro figures, the partitions at their
+  own run's power);
+- 23,818 synthesized cells (22,193 without buffers and ties, against 54,000),
+  4,980.3 um2 of top cells, 104,211.7 um2 of die, 672,313 um of wire;
+- coverage 99.462% of lines and 99.333% of branches, mutants 29 of 30 and
+  19 of 20, gatesim 20 of 20;
+- routing, drc (258 rules), lvs, parasitics, crossings, levels (the
+  partition's run says PASS) and the rest pass.
+
+On the same final database: ``make scan-sim-fulmar_em`` passes (``PASS:
+every scan flop shifted once, 24656 in 9 chains``), ``check_floorplan.tcl``
+passes (``check_floorplan: fulmar_em meets its floorplan and scan
+targets``; 682 pin shapes clear of straps, 8 macros, lookup pins in order),
+and ``scripts/vt_share.tcl`` gives SLVT 0.1% (46 of 32,343 cells; LVT
+41.5%, RVT 58.3%).
+
+The margins are thin: hold +1.5 ps at FF and the worst slew 0.6 ps under
+its limit. Both follow from the repair stage's Vt swaps: slew drivers are
+swapped only until their nets meet the limit itself, since the wires stay,
+and the hold target of 3 ps was out of reach once the launching registers
+were RVT (sign-off's worst, ``kept[3]_reg`` to ``member_hash[27]_reg/SI``, ends at +1.5 ps). Neither
+keeps a margin for later changes such as the kit update.
