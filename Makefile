@@ -11,12 +11,13 @@ BUILD := build
 THREADS := 4
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# detailed routing takes most of a level's run time; the top's, with the
-# machine otherwise idle, gets 14 of its 15 cores
+# Detailed routing takes most of a level's run time. The top's gets 12 of
+# the 15 cores, and the rest serve checks beside it. Each count is part of
+# its stage's stamp, since the router's result follows it.
 THREADS_droute := 8
 THREADS_eco := 8
-THREADS_fulmar_em_droute := 14
-THREADS_fulmar_em_eco := 14
+THREADS_fulmar_em_droute := 12
+THREADS_fulmar_em_eco := 12
 threads = $(or $(THREADS_$(2)_$(1)),$(THREADS_$(1)),$(THREADS))
 PYTHON := python3
 
@@ -128,7 +129,8 @@ $(foreach level,$(LEVELS),$(eval $(call final,$(level))))
 # Partition views for the top: the abstract and one timing model per corner,
 # each corner in a session of its own, from the partition's last database
 SHARD_SOURCE := $(BUILD)/fulmar_shard/$(shell expr $(words $(STAGES_fulmar_shard)) + 1)_$(lastword $(STAGES_fulmar_shard)).odb
-SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef)
+SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef \
+  _slow.latency _fast.latency _typical.latency)
 
 $(BUILD)/fulmar_shard/views.md5: $(SHARD_SOURCE:.odb=.md5) FORCE
 	@flow/common/stamp.sh $@ 'threads=$(THREADS)' $< flow/common/views.tcl $(call sdc,fulmar_shard)
@@ -191,6 +193,19 @@ ci-function-%:
 four-state:
 	FRONT_END=slang OUT_DIR=$(BUILD)/four_state sh tb/four_state/run.sh
 
+# The same check on each level's final netlist in plain Icarus, with the kit's
+# cell models. The finish stage writes the netlists, so they follow the final
+# databases by order only.
+.PHONY: four-state-gates-fulmar_shard four-state-gates-fulmar_em
+$(BUILD)/fulmar_shard/12_finish.v: | $(BUILD)/fulmar_shard/final.odb ;
+$(BUILD)/fulmar_em/12_finish.v: | $(BUILD)/fulmar_em/final.odb ;
+
+four-state-gates-fulmar_shard: $(BUILD)/fulmar_shard/12_finish.v | $(BUILD)/fulmar_shard/final.odb
+	OUT_DIR=$(BUILD)/four_state_gates SHARD_NETLIST=$< bash tb/four_state/run_gates.sh fulmar_shard
+
+four-state-gates-fulmar_em: $(BUILD)/fulmar_em/12_finish.v $(BUILD)/fulmar_shard/12_finish.v | $(BUILD)/fulmar_em/final.odb
+	OUT_DIR=$(BUILD)/four_state_gates TOP_NETLIST=$< SHARD_NETLIST=$(word 2,$^) bash tb/four_state/run_gates.sh fulmar_em
+
 # Scan shift simulation of each level's final netlist, with the chain order
 # that its stitch stage reported
 .PHONY: scan-sim-fulmar_shard scan-sim-fulmar_em
@@ -212,7 +227,8 @@ ci:
 # since the top's check of levels reads the partition's run. The project's
 # own checks follow. Every step runs; the target fails if any of them did.
 OWN_CHECKS := check-floorplan-fulmar_shard check-floorplan-fulmar_em vt-share-final-fulmar_shard vt-share-final-fulmar_em \
-  scan-sim-fulmar_shard scan-sim-fulmar_em four-state flat-timing
+  scan-sim-fulmar_shard scan-sim-fulmar_em four-state \
+  four-state-gates-fulmar_shard four-state-gates-fulmar_em flat-timing
 
 # Each level's rule is written out: make skips pattern rules for targets
 # named .PHONY, and a pattern here left `make signoff-LEVEL` doing nothing.
@@ -258,13 +274,37 @@ congestion-picture-fulmar_em: $(BUILD)/fulmar_em/8_stitch.odb
 PICTURE_fulmar_shard := $(BUILD)/fulmar_shard/final.odb
 # klayout reads a LEF path from the DEF's folder: the path is absolute
 PICTURE_LEFS_fulmar_em := $(abspath $(BUILD)/fulmar_shard/views/fulmar_shard.lef)
+# the top's picture draws the partition's own cells into each copy
+PICTURE_PARTS_fulmar_em := $(BUILD)/pictures/fulmar_shard.def
+picture-fulmar_em: picture-fulmar_shard
 picture-%:
 	mkdir -p $(BUILD)/pictures
 	PICTURE_DB=$(or $(PICTURE_$*),$(BUILD)/$*/$(shell expr $(words $(STAGES_$*)) + 1)_$(lastword $(STAGES_$*)).odb) \
 	  PICTURE_DEF=$(BUILD)/pictures/$*.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/$*.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd input=$(BUILD)/pictures/$*.def -rd output=$(BUILD)/pictures/$*.png \
-	  -rd lefs=$(PICTURE_LEFS_$*) -rd width=700 >> $(BUILD)/pictures/$*.log 2>&1
+	  -rd lefs=$(PICTURE_LEFS_$*) -rd parts=$(PICTURE_PARTS_$*) -rd width=700 >> $(BUILD)/pictures/$*.log 2>&1
 
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Late kit update: the changed kit as a copy under build/, and each level's
+# count of instances of the masters that it bans
+KIT_UPDATE ?= $(BUILD)/kit_update
+KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_UPDATE)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(corner)_nldm_211120.lib.gz INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz OA_$(vt)_$(corner)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(corner)_nldm_220123.lib SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz)))
+KIT_FILES := $(addprefix $(KIT_UPDATE)/,dont_use.txt setRC.tcl rcx_patterns.rules summary.txt) $(KIT_LIBS)
+
+$(KIT_FILES) &: $(wildcard eco/make_kit.*)
+	FLOW_HOME=$(FLOW_HOME) KIT_UPDATE=$(KIT_UPDATE) tclsh eco/make_kit.tcl
+
+.PHONY: kit-update
+kit-update: $(KIT_FILES)
+
+define banned_level
+.PHONY: banned-$(1)
+banned-$(1): $(BUILD)/$(1)/final.odb $(KIT_UPDATE)/dont_use.txt
+	BANNED_DB=$$< BANNED_LIST=$(KIT_UPDATE)/dont_use.txt openroad -exit -no_init -no_splash eco/count_banned.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call banned_level,$(level))))

@@ -131,8 +131,8 @@ A transfer is four-phase. The requester drives ``csr_we``, ``csr_addr`` and
 ``csr_wdata`` and raises ``csr_req``, and holds all four until ``csr_ack``
 rises. It then lowers ``csr_req``, and the port lowers ``csr_ack``. A new
 request may be raised once ``csr_ack`` is low. Read data is valid while
-``csr_ack`` is high. A write of a read-only register is acknowledged and does
-nothing. A read of an address with no register returns 0.
+``csr_ack`` is high, and a write is acknowledged with read data 0. A write of
+a read-only register is acknowledged and does nothing. A read of an address with no register returns 0.
 
 A transfer to a core register takes about 3 ``cfg_clk`` cycles plus 6
 ``core_clk`` cycles from ``csr_req`` to ``csr_ack``. It waits while the core is

@@ -129,6 +129,107 @@ lower its acknowledge, which is below one cfg cycle. The cfg-side acknowledge
 synchronizer needs 2 more cfg cycles to carry that low level, and it must hold
 the true level when reset ends. That gives 5 cfg cycles, and we ask for 8.
 
+Four-state reset simulation
+---------------------------
+
+A short Icarus Verilog simulation checks that reset brings every control
+output to a known level. Flops start at x there, so a control flop that the
+reset misses shows up at a port. The RTL run (``make four-state``) has Yosys
+elaborate the RTL with read_slang first, because plain Icarus rejects some of
+its constructs, and then simulates the result with the project's memory and
+clock-gate models. The gate-level runs (``make four-state-gates-fulmar_shard``
+and ``make four-state-gates-fulmar_em``) read the finish stage's netlists in
+plain Icarus, with the kit's Verilog cell models and the project's memory
+models. The top's run links the partition netlist into its four instances.
+
+The kit models only its RVT cells, so ``tb/four_state/run_gates.sh`` copies
+each model file once per Vt suffix under ``build/four_state_gates``. Its empty
+models cover tap, filler and decap cells. The copies give every flop a 10 ps
+clock-to-output delay. The clock tree has no delay in this simulation, and
+without it a flop a few buffers deeper in the tree would take its neighbour's
+new value in the same edge.
+
+Each run holds the core reset for 48 ``core_clk`` cycles, and at the top
+``cfg_rst_n`` for 8 ``cfg_clk`` cycles, with both clocks running, ``scan_en``
+at 0 and every input at a defined value. From the tenth ``core_clk`` edge on
+(the fourth ``cfg_clk`` edge for the register port) the outputs below must be 0
+or 1 at every edge, through table initialization and the traffic that
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+     - Data checked while qualified
+     - Traffic after reset
+   * - ``fulmar_em``
+     - ``lkp_req_ready``, ``lkp_rsp_valid``, ``csr_ack``
+     - response fields with ``lkp_rsp_valid``, ``csr_rdata`` with ``csr_ack``
+     - random lookups on all ports with random back-pressure; register reads and writes with an insert
+   * - ``fulmar_shard``
+     - ``rq_credit``, ``rs0_valid``, ``rs1_valid``, ``rb_done``
+     - result fields with ``rsl_valid``, ``rb_status`` with ``rb_done``, ``rb_rdata`` with a read's ``rb_done``
+     - after the initialization pulse, random lookups on all four request ports (at most 4 outstanding per lane) and one rebuild read
+
+The RTL run also checks ``scan_out``, which is tied low there. At gate level
+each scan output shows the last flop of its chain, and in the partition both
+are data flops without reset (a lane queue entry and an input tag register),
+so ``scan_out`` is only counted there. It stays unknown until traffic loads
+those flops.
+
+These are the runs on the netlists of route-6 (partition) and top-route-5
+(top), each on one thread. The bad input is the partition netlist with the
+flop behind ``rq_credit[0]`` made to hold its own value, so it has no reset
+(``tests/cases/four_state_unreset_flop.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlists
+     - Result
+     - Cycles and traffic
+     - Time
+   * - RTL, ``fulmar_em``
+     - RTL elaborated by Yosys
+     - PASS
+     - 1,260 cycles, 1,837 responses
+     - 10 s
+   * - gate, ``fulmar_shard``
+     - ``build/fulmar_shard/12_finish.v``
+     - PASS
+     - 536 cycles, 313 results, 313 credits, 2 ``rb_done`` pulses
+     - 13 s (9 s simulation)
+   * - gate, ``fulmar_em``
+     - ``build/fulmar_em/12_finish.v`` with the partition's
+     - FAIL, 12 unknown samples, all ``csr_rdata``
+     - 1,260 cycles, 1,837 responses
+     - 117 s (100 s simulation, 2.2 GB)
+   * - gate, bad input
+     - partition netlist from ``tests/cases``
+     - FAIL, ``FOUR-STATE unknown at cycle 10: rq_credit 0x``
+     - 526 unknown samples
+     - 8 s
+
+The partition's testbench gives the same counts on the partition's RTL,
+elaborated the same way. In the top's gate-level run ``lkp_req_ready``,
+``lkp_rsp_valid`` and ``csr_ack`` are known at every checked edge, and the
+response count and the read values are those of the RTL run. It fails
+because ``csr_rdata`` is unknown while ``csr_ack`` is high on each of the six
+register writes that come before the first read of a ``core_clk`` register
+after reset (two ``cfg_clk`` edges each). The cfg side loads ``csr_rdata``
+(``u_control.u_csr_cfg/csr_rdata[*]_reg``) from the core's read-data holding
+register (``u_control.u_csr_core/core_rdata[*]_reg``, clocked through
+``u_hold_gate`` with ``read`` as its enable) at the end of every crossing,
+writes included. The holding register has no reset and loads only on a read,
+so until the first read it returns its power-up value, while the interface
+(Fulmar-EM interface, section Register port) says that read data is valid
+whenever ``csr_ack`` is high. The RTL run passes only because the hold gate's output goes from 0 to x
+at the first ``core_clk`` edge, which the RTL simulation takes as a rising edge
+that loads the register. This stays open as a failing check with the RTL
+unchanged.
+
 Lookup path
 ===========
 
@@ -552,6 +653,16 @@ The partition's request, result and credit pins are on its spine edge in M5,
 and its rebuild, clock, reset and scan pins on its central-column edge in M4.
 Each edge uses one layer only, because a mirrored copy keeps its pins on the
 top's routing tracks only when every pin of an edge has the same track offset.
+The order of the bits along an edge is not fixed. The pin placer orders them
+from connectivity, next to the flops they serve, and the top's nets follow
+that order through the mirrored copies. We tried keeping every bus in index
+order as a placed group, and global routing of the partition then overflowed
+beside the memories that reach the east and north edges. With the groups
+moved clear of those memories it still overflowed in 4 cells at the
+north-east corner. The placed partition of run route-6 has 495 of its 946 bus
+bits out of index order. The floorplan check holds each bus to one edge and
+every pin to its edge's layer, spacing and track offset, and reports the order
+only.
 
 Lookup pins are on the west edge in pipeline order, port 0 at the north, each
 port's pins together, 0.2 um apart on alternate layers (M4 and M6) over 116 um

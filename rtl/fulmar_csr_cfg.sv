@@ -126,7 +126,9 @@ module fulmar_csr_cfg (
     if (!reset_n) begin
       csr_rdata <= 32'd0;
     end else if (start_local) begin
-      csr_rdata <= local_rdata;
+      csr_rdata <= csr_we ? 32'd0 : local_rdata;
+    end else if (finish_cross & cross_we) begin
+      csr_rdata <= 32'd0;
     end else if (finish_cross) begin
       csr_rdata <= core_rdata;
     end else if (count_abort) begin

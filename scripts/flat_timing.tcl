@@ -109,8 +109,21 @@ foreach name $partitions {
 # Constraints, with the tree built and clocks propagated. They come after the
 # parasitics because the SDC picks its port reference registers by the
 # clocks' mean arrival, which needs the wires.
+# The port budgets count from the clock at the top's own registers, which
+# is what the top's own sign-off uses, since there the partitions are timing
+# views and hold no register. While the SDC picks its reference register,
+# the partitions' registers are left out of its candidates.
 set ::clock_tree_built 1
+rename sta::all_registers sta::flat_all_registers
+proc sta::all_registers {args} {
+  return [lmap object [sta::flat_all_registers {*}$args] {
+    if {[regexp {^u_shard\d/} [sta::get_full_name $object]]} continue
+    set object
+  }]
+}
 read_sdc $sdc
+rename sta::all_registers {}
+rename sta::flat_all_registers sta::all_registers
 set_propagated_clock [all_clocks]
 
 # Every driver that has a load must be annotated, and annotated to all its

@@ -69,3 +69,9 @@ max = 14
 [[goal]]
 figure = "bench_insert_commit_cycles"
 max = 300
+
+# Outline from four partitions at 56% utilization with the west column, the
+# spine and the central column, fixed at RTL freeze (347.4 x 300.0 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 104300

@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.028]
 # SRAM power for IR, estimates without characterized data
 fakeram_256x128 = 3.0
 fakeram7_256x32 = 1.2
+
+# Outline at 56% utilization, fixed at RTL freeze (141.2 x 127.4 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 18000

@@ -716,8 +716,11 @@ module fulmar_em_tb;
     endtask
 
     task csr_write(input logic [11:0] address, input logic [31:0] data);
-      logic [31:0] ignored;
-      csr_access(1'b1, address, data, ignored);
+      logic [31:0] acknowledged;
+      csr_access(1'b1, address, data, acknowledged);
+      if (acknowledged !== 32'd0) begin
+        fail($sformatf("write of register %h acknowledged with read data %h, expected 0", address, acknowledged));
+      end
     endtask
 
     task csr_read(input logic [11:0] address, output logic [31:0] data);

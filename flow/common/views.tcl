@@ -24,10 +24,27 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 set ::clock_tree_built [expr {[llength [$clock_net getITerms]] < 16}]
 
-# The constraints without the clock's driving cell, which would count in
-# every arc of the model
-set ::env(FULMAR_VIEWS) 1
-read_sdc constraints/$::env(FLOW_LEVEL).func.sdc
+# The constraints without driving cells, which would count in every arc of
+# the model. The model's setup, hold and latency figures are scalar, taken at
+# one slew at each input, so the inputs get the slews that the top must
+# deliver, and the model states them as each pin's max_transition below. The
+# top had driven the request pins at up to 865 ps while the model had been
+# taken at the driving cell's few ps, which hid 105 ps of setup on one path.
+set data_slew 150
+set clock_slew 40
+set constraints [file tempfile sdc_copy]
+set file [open constraints/$::env(FLOW_LEVEL).func.sdc]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $constraints $line
+  }
+}
+close $file
+close $constraints
+read_sdc $sdc_copy
+file delete $sdc_copy
+set_input_transition $data_slew [all_inputs -no_clocks]
+set_input_transition $clock_slew [get_ports core_clk]
 source $platform/setRC.tcl
 
 # scan_en stays free, so the model also carries the shift mode's arcs
@@ -59,6 +76,44 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# every input pin's slew limit, the slew at which the model was taken
+set file [open $views/${design}_$corner.lib]
+set text [read $file]
+close $file
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  dict set inputs [get_full_name $port] 1
+}
+set limited 0
+set pattern {(\n(\s*)pin\("([^"]+)"\) \{\n\s*direction : input;)}
+set pieces {}
+set start 0
+foreach {match whole indent name} [regexp -all -inline -indices $pattern $text] {
+  lassign $whole first last
+  set pin [string range $text {*}$name]
+  if {![dict exists $inputs $pin]} continue
+  set limit [expr {$pin eq "core_clk" ? $clock_slew : $data_slew}]
+  lappend pieces [string range $text $start $last] "\n[string range $text {*}$indent]  max_transition : $limit;"
+  set start [expr {$last + 1}]
+  incr limited
+}
+lappend pieces [string range $text $start end]
+if {$limited != [dict size $inputs]} {
+  error "max_transition set on $limited input pins of [dict size $inputs]"
+}
+set file [open $views/${design}_$corner.lib w]
+puts -nonewline $file [join $pieces ""]
+close $file
+
+# The registers' clock latency at this corner, from the clock pin at its
+# limit slew. The top's tree aligns each copy's mean with its own registers.
+lassign [::clock_arrival::measure core_clk] name pins means
+set latencies [lsort -real [lmap {pin corners} $pins {expr {[lindex [dict values $corners] 0] * 1e12}}]]
+set file [open $views/${design}_$corner.latency w]
+puts $file [format "registers %d mean %.1f min %.1f max %.1f" [llength $latencies] \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies 0] [lindex $latencies end]]
+close $file
 puts "timing model $corner: clock tree [expr {$::clock_tree_built ? "built" : "ideal"}], parasitics [expr {$routed ? "extracted" : "estimated"}]"
 
 # The abstract, netlist and constraints are the same at every corner; the

@@ -46,14 +46,26 @@ foreach corner {slow fast} {
   }
 }
 
+# The partition registers' mean clock latency in ps at one corner, as the
+# view's session measured it with the clock pin at its slew limit
+proc partition_latency {corner} {
+  set file [open $::partition_views/fulmar_shard_$corner.latency]
+  set record [read $file]
+  close $file
+  if {![dict exists $record mean]} {
+    error "fulmar_shard_$corner.latency: no mean latency"
+  }
+  return [dict get $record mean]
+}
+
 # Top registers' mean latency against each partition pin's arrival plus the
-# view's latency. The tree builder takes the mean of the view's late rise
-# and fall as the pin's insertion delay, so that is the figure shown.
+# partition registers' mean latency. The tree builder takes the mean of the
+# view's late rise and fall as the pin's insertion delay, which is the
+# latest register's (281 ps at the slow corner against a mean of 250).
 proc report_partition_clocks {label} {
   lassign [::clock_arrival::measure core_clk] name pins means
   foreach corner {slow fast} {
-    set insertion [tcl::mathop::+ {*}[dict get [partition_insertion $corner] max]]
-    set insertion [expr {$insertion / 2.0}]
+    set insertion [partition_latency $corner]
     set registers [expr {[dict get $means $corner] * 1e12}]
     puts [format "%s: %s top registers' mean latency %.1f ps" $label $corner $registers]
     foreach inst {u_shard0 u_shard1 u_shard2 u_shard3} {
@@ -192,6 +204,52 @@ set port_registers [port_register_clock_pins $core_inputs $core_outputs]
 puts "clock tree: [llength $port_registers] core_clk port registers"
 delay_early_port_registers core_clk $port_registers 30 2 BUFx4_ASAP7_75t_L
 report_partition_clocks "after the port registers' delays"
+
+# Partition clock pins. Each copy gets a driver of its own at its pin, so
+# that the pin sees no more than the slew its view was taken at, and delay
+# buffers ahead of that driver while its registers' mean arrival (pin arrival
+# plus the view's mean latency) lies more than half a buffer before the top
+# registers' mean at the slow corner. In the fifth run the copies' registers
+# came 24 to 72 ps before the top's, flat.
+set partitions {u_shard0 u_shard1 u_shard2 u_shard3}
+set dbu [$block getDbUnitsPerMicron]
+set clock_drivers {}
+foreach inst $partitions {
+  set iterm [[$block findInst $inst] findITerm core_clk]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $inst/core_clk] -buffer_cell $clock_root_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${inst}_clock_driver -net_name ${inst}_clock
+  [$iterm getNet] setSigType CLOCK
+  dict set clock_drivers $inst [[[$iterm getNet] getFirstOutput] getInst]
+}
+set partition_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set target [expr {[dict get $means slow] * 1e12}]
+  set delayed 0
+  foreach inst $partitions {
+    set vertex [lindex [[sta::find_pin $inst/core_clk] vertices] 0]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e12}]
+    set offset [expr {$arrival + [partition_latency slow] - $target}]
+    if {$offset > -12.0} continue
+    set driver [dict get $clock_drivers $inst]
+    set driver_input [$driver findITerm A]
+    lassign [$driver_input getAvgXY] found x y
+    insert_buffer -net [[$driver_input getNet] getName] -load_pins [get_pins [$driver getName]/A] \
+      -buffer_cell $clock_root_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${inst}_clock_delay_$round -net_name ${inst}_clock_delay_$round
+    [$driver_input getNet] setSigType CLOCK
+    puts [format "partition clocks, round %d: %s %.1f ps from the top registers, one delay buffer added" $round $inst $offset]
+    incr delayed
+  }
+  incr partition_delays $delayed
+  if {$delayed == 0} break
+}
+puts "partition clocks: $partition_delays delay buffers"
+detailed_placement
+report_partition_clocks "after the partition clock drivers"
 
 # Setup repair against the built tree; hold waits for the chains.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -29,6 +29,7 @@ module fulmar_em_four_state_tb;
   integer cycle;
   integer cfg_edges;
   integer responses;
+  integer scan_unknown;
 
   fulmar_em dut (
     .core_clk       (core_clk),
@@ -112,11 +113,20 @@ module fulmar_em_four_state_tb;
     end
   end
 
+  // At gate level each scan output shows the last flop of its chain, which
+  // may be a data flop without reset, so there it is counted and not checked.
+`ifdef GATE_LEVEL
+  wire [8:0] scan_checked = 9'd0;
+`else
+  wire [8:0] scan_checked = scan_out;
+`endif
+
   // Every control output is known once the reset has passed its synchronizer,
   // the reset tree and one flop, well before the reset ends.
   always @(posedge core_clk) begin
     if (cycle >= 10) begin
-      if (^{req_ready, rsp_valid, scan_out} === 1'bx) begin
+      if (^scan_out === 1'bx) scan_unknown = scan_unknown + 1;
+      if (^{req_ready, rsp_valid, scan_checked} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10) $display("FOUR-STATE unknown at cycle %0d: req_ready %b rsp_valid %b scan_out %b",
                                    cycle, req_ready, rsp_valid, scan_out);
@@ -170,6 +180,7 @@ module fulmar_em_four_state_tb;
     cycle = 0;
     cfg_edges = 0;
     responses = 0;
+    scan_unknown = 0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     csr_req = 1'b0;
@@ -206,6 +217,7 @@ module fulmar_em_four_state_tb;
       $display("FOUR-STATE no lookup was answered");
     end
     $display("%0d cycles, %0d responses, %0d unknown outputs", cycle, responses, errors);
+    if (scan_unknown > 0) $display("scan_out unknown in %0d cycles (not a control output)", scan_unknown);
     if (errors == 0) $display("FOUR-STATE PASS");
     else $display("FOUR-STATE FAIL");
     $finish;
