@@ -1,0 +1,248 @@
+=====================
+Kit-update ECO record
+=====================
+
+After sign-off the ASAP7 kit changed in two ways. Every one-third-drive
+(xp33) cell is banned in the RVT, LVT and SLVT flavours, and so are the SLVT
+clock gates. Wire capacitance on M1 to M7 rises by 12%, while M8, M9 and the
+vias stay as they were. The ECO runs on the signed-off databases of both
+levels with the updated kit.
+
+Updated kit
+===========
+
+The installed kit is never edited. ``make kit-update`` runs
+``eco/make_kit.tcl``, which reads the installed platform and writes the
+updated kit as a copy under ``build/kit_update`` (or the folder named by
+``KIT_UPDATE``). A rebuild gives the same bytes, and the script stops with an
+error when a layer, a cell or a table of the expected form is missing. The
+copy holds these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Read by
+   * - ``dont_use.txt``
+     - the 100 banned masters, one a line
+     - the ECO stages' ``set_dont_use``, and ``eco/count_banned.tcl``
+   * - ``lib/NLDM/*``
+     - the 45 cell Liberty files of SS, TT and FF (AO, INVBUF, OA, SEQ and
+       SIMPLE in three flavours), with ``dont_use : true;`` on every banned cell
+     - the ECO stages' ``read_liberty``, and sign-off through ``lib`` of each
+       ``[[corner]]``
+   * - ``setRC.tcl``
+     - layer capacitance of M1 to M7 and the two averaged ``set_wire_rc``
+       figures raised by 12%, resistance and vias as before
+     - the ECO stages' parasitics estimates
+   * - ``rcx_patterns.rules``
+     - coupling and fringe capacitance of every M1 to M7 table raised by 12%
+     - the ECO stages' extraction, and sign-off through ``rcx`` of each
+       ``[[corner]]``
+   * - ``summary.txt``
+     - the script's list of what it changed
+     -
+
+The memories' Liberty files are not changed and stay in the kit.
+
+Banned cells
+------------
+
+The list is taken from the kit's cell LEFs and each name is checked against
+the Liberty files of all three corners. Each banned cell sits in exactly one
+Liberty file of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty family
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - AO
+     - A2O1A1I and the AOI gates, xp33
+     - 12
+     - 12
+     - 12
+   * - OA
+     - O2A1O1I and the OAI gates, xp33
+     - 13
+     - 13
+     - 13
+   * - SIMPLE
+     - NAND2, NAND3, NOR2, NOR3, xp33
+     - 4
+     - 4
+     - 4
+   * - INVBUF
+     - INVxp33
+     - 1
+     - 1
+     - 1
+   * - SEQ
+     - clock gates ICGx1 to ICGx8DC
+     - 0
+     - 0
+     - 10
+   * - Total (100)
+     -
+     - 30
+     - 30
+     - 40
+
+Capacitance
+-----------
+
+The flow's estimates read the per-micron layer capacitance of ``setRC.tcl``.
+The tech LEF carries no capacitance, so these figures and the extraction rules
+are the only two places where wire capacitance enters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit (fF/um)
+     - Updated (fF/um)
+   * - M1
+     - 1e-10
+     - 1.12e-10
+   * - M2
+     - 0.184542
+     - 0.206687
+   * - M3
+     - 0.153955
+     - 0.172430
+   * - M4
+     - 0.189434
+     - 0.212166
+   * - M5
+     - 0.171593
+     - 0.192184
+   * - M6
+     - 0.176146
+     - 0.197284
+   * - M7
+     - 0.147030
+     - 0.164674
+   * - signal average
+     - 0.173323
+     - 0.194122
+   * - clock average
+     - 0.144549
+     - 0.161895
+
+The kit's M1 figure is a placeholder of almost zero, and it stays one. The two
+averages are raised too, because every signal and clock wire of both levels
+runs on M1 to M7.
+
+The extraction rules hold one density model. Each row of a table gives the
+spacing, the coupling capacitance, the fringe capacitance and the resistance.
+In 2,005 rows of the M1 to M7 tables both capacitance columns are raised by
+12%. The RESOVER tables hold only spacings and resistance, so they stay as
+they are, as do all tables of M8, M9 and the pad layer.
+
+Sign-off extracts with the kit's ``rcx_patterns.rules`` for all three ASAP7
+corners, one extraction serving SS, TT and FF, as its parasitics log of the
+signed-off partition shows::
+
+   [INFO RCX-0435] Reading extraction model file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules ...
+
+The ECO's sign-off configuration must therefore list SS, TT and FF as
+``[[corner]]`` entries, each with ``rcx`` set to the copy's rules and ``lib``
+set to the copy's 15 Liberty files of that corner. ``lib`` replaces the kit's
+list, so the copy and the kit's files are never both read.
+
+Raised capacitance on a routed net
+----------------------------------
+
+``eco/show_capacitance.tcl`` extracts a scratch copy of the partition's final
+database from run route-6, first with the kit's rules and then with the
+updated ones, and estimates the same net from placement with each
+``setRC.tcl``. The net ``bank_rdata[188]`` is a key-bank read data bit that
+runs 246.6 um on M2 to M6 to six loads, so all of its wire is in the raised
+layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit
+     - Updated
+     - Change
+   * - ``bank_rdata[188]`` extracted, grounded (fF)
+     - 17.458
+     - 19.553
+     - +12.00%
+   * - ``bank_rdata[188]`` extracted, coupling (fF)
+     - 29.708
+     - 33.273
+     - +12.00%
+   * - ``bank_rdata[188]`` extracted, total (fF)
+     - 47.167
+     - 52.827
+     - +12.00%
+   * - sum over every routed net of the partition (pF)
+     - 53.9
+     - 60.4
+     - +12.00%
+   * - ``bank_rdata[188]`` placement estimate on M3 (fF)
+     - 17.637
+     - 19.754
+     - +12.00%
+
+The sum counts each coupling capacitance at both of its nets. The kit's
+figure of 47.167 fF equals the net's total in the SPEF of the partition's
+sign-off run (0.0471668 pF).
+
+Banned instances in the signed-off databases
+--------------------------------------------
+
+``make banned-LEVEL`` runs ``eco/count_banned.tcl`` on a level's final
+database. It prints each banned master found with its count and the total, and
+fails when any is found or when the list is missing, empty or names a master
+that the database's libraries lack. The counts below are the ECO's starting
+figures. Instance counts include taps and fillers, and the top counts its own
+cells only, since it holds the partitions as abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Instances
+     - Banned
+   * - ``fulmar_shard``
+     - final database of run route-6
+     - 236,616
+     - 0
+   * - ``fulmar_em``
+     - final database of run top-route-5
+     - 667,895
+     - 0
+
+Neither level holds a banned cell, because the flow's own don't-use list
+already leaves out every xp and x1p drive, and the clock gates are LVT
+(ICGx4) at both levels. The swap step of the ECO therefore has no cell to
+change, and the ECO's work is the repair on the raised capacitance.
+
+The check was seen to fail on a database from ``tests/cases/banned_cell.tcl``,
+a copy of the partition in which one inverter (``_3_``, INVx2 LVT) is swapped
+to INVxp33 LVT::
+
+   INVxp33_ASAP7_75t_L               1
+   count_banned fulmar_shard: 1 banned instances of 236616, 100 masters listed
+
+It also fails with a missing list, an empty list and a list whose one name is
+in no library.
+
+Not yet checked
+---------------
+
+Sign-off has not been run with the updated kit, so its reading of the copy's
+rules and Liberty files through ``[[corner]]`` is not yet seen in a run. The
+flow's ``unset_dont_use`` on the SLVT cells for repair was seen to leave the
+Liberty ban of the copied files in place (the ``dont_use`` property stays set),
+but whether ``repair_timing`` keeps off those cells is not yet seen. The ECO
+stages should therefore apply ``dont_use.txt`` again after each such call.
