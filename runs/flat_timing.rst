@@ -237,3 +237,88 @@ every corner:
 - Paths inside the partitions keep +10.6 ps of setup and +2.8 ps of hold
   at SS flat (+8 ps of hold at FF).
 
+
+Misses of top-route-5 by class
+==============================
+
+Each class below was worked on the sign-off runs of top-route-5 and route-6.
+A scratch flat session and a scratch hierarchical session (the top's final
+database with the partition's slow view) gave the figures.
+
+Clock balance between the levels
+--------------------------------
+
+Flat, at SS, the top's 5,319 registers take core_clk at 571.1 ps on average.
+The partitions' registers take it at 546.8, 523.8, 508.1 and 499.0 ps
+(u_shard0 to u_shard3), so each copy ran 24 to 72 ps early. Less the arrival
+at each copy's clock pin (303.1, 273.1, 252.2 and 245.0 ps), the partition's
+own mean latency is 244 to 256 ps. The view gave the tree builder
+``max_clock_tree_path`` of 264.8 ps (rise) and 298.0 ps (fall), which is the
+latest register's latency, and the builder balanced the pins to their mean of
+281.4 ps. The balance was also coarse: after the top's tree the four pins
+stood -41.2 to +12.6 ps from the top's registers by the builder's own figure.
+
+The view now records the partition registers' mean latency at each corner
+(246.1 ps at SS and 152.9 ps at FF on route-6), and the top's tree gives each
+copy a driver of its own at its clock pin and delay buffers ahead of it until
+the copy's mean meets the top's within half a buffer. In top-route-6 that
+took 10 buffers and left the copies at -4.7 to +9.4 ps at SS and +6.3 to
++19.6 ps at FF after the tree's repair (estimated wires).
+
+Port reference
+--------------
+
+``scripts/flat_timing.tcl`` now leaves the partitions' registers out while
+the SDC picks its reference register, as in the top's own run, where the
+partitions are timing views. On the same data the flat hold equals the top's
+own figure at every corner, and the top's own paths and the paths out of the
+partitions pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - reference among all registers
+     - reference among the top's registers
+   * - hold, SS
+     - -28.9 ps (scan_in[7])
+     - +10.2 ps (top's own run +10.0 ps)
+   * - hold, FF
+     - -10.4 ps, 282 endpoints
+     - +1.5 ps (top's own run +1.5 ps)
+   * - hold, TT
+     - -3.0 ps
+     - +15.2 ps (top's own run +15.0 ps)
+   * - setup SS, top group
+     - -15.5 ps (lk3_rsp_action[8])
+     - +8.9 ps
+   * - setup SS, out of the partitions
+     - -3.3 ps (scan_out[4])
+     - +38.4 ps
+   * - setup SS, into the partitions
+     - -18.6 ps
+     - -18.6 ps
+
+The reference registers at SS were
+``u_shard1/g_lane[0].u_lane/read_request[14]_reg`` before and
+``g_port[2].u_ingress/head_key[99]_reg`` after.
+
+Into the partitions
+-------------------
+
+On ``u_route/request_tag[10]_reg`` to ``u_shard3/.../input_tag[10]_reg`` the
+top's own run read +87.0 ps and the flat run -18.6 ps. The view's setup
+arc at that pin is a scalar -86.5 ps, taken with the partition's input
+driven at the few ps of slew that the view session gave it. The top drove
+the pin at 717.9 ps of slew through 235 ps of wire, and the partition's
+first buffer (hold5853) took 131 ps at that slew. The partition's input
+pins had no slew limit in the view, so neither the top's repair nor its
+sign-off saw this. Over all 3,064 partition input pins the top's slews were
+291 ps at the median, 486 ps at the 90th percentile and 865 ps at worst.
+The clock pin was driven at 101.7 ps.
+
+The views are now written without driving cells and with 150 ps of slew at
+every data input and 40 ps at the clock pin, and each input pin carries that
+slew as its ``max_transition``, so the top must deliver it. The arc at the
+same pin became -70.7 ps. The top rebuilt with these views (top-route-6)
+had not finished at this record's commit.

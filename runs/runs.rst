@@ -239,3 +239,13 @@ produce the figure.
      - 0 router violations; drc and lvs pass
      - 4,980.3 um2 top cell area, 104,211.7 um2 die, 32,343 cells
      - top_route.rst
+   * - top-route-6
+     - fulmar_em
+     - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; detailed routing done, repair stage running at the commit that adds this row
+     - -43.5 (global route)
+     - -345.7 (global route)
+     - +10.0 (FF, global route)
+     - 0
+     - 0 router violations
+     - not measured yet
+     - flat_timing.rst

@@ -17,9 +17,10 @@ pools, rebuild unit, register port and four shadow SRAMs. The shard
 ![fulmar_em routed](doc/images/fulmar_em_routed.png)
 
 *The top's final database of run top-route-5 (build of commit a93d094),
-347.4 x 300.0 um, drawn by `make picture-fulmar_em`: four partitions and the
-four shadow SRAMs (orange), the top's standard cells in the west column, the
-spine and the central column (blue).*
+347.4 x 300.0 um, drawn by `make picture-fulmar_em` (picture of the
+commit that adds this README): standard cells in blue (logic), green (flops)
+and red (clock), SRAMs orange, each partition copy drawn from the
+partition's own layout, M4 to M7 wiring light grey.*
 
 ![fulmar_shard final](doc/images/fulmar_shard_final.png)
 
@@ -30,72 +31,51 @@ edge and bucket tables at the north edge (orange), standard cells (blue).*
 
 ## Status
 
-The partition figures come from its signed-off run route-6 (a rebuild from
-synthesis at commit a4a7564, with every figure of route-5). The top's come
-from run top-route-5, the flow's own build from synthesis to GDS (commit
-a4a7564 to global routing and detailed routing, its repair stage at commit
-a93d094), and the full `signoff run` of its final database. Each run is
+The partition figures come from its signed-off run route-6 (commit a4a7564).
+The top's figures come from run top-route-5 (commits a4a7564 to a93d094),
+which passed `signoff run` on its final database and GDS. Each run is
 recorded in `runs/`. This README is at the commit that adds it.
 
-The partition `fulmar_shard` is **signed off: SIGNOFF PASS** (28 checks,
-both modes). The top `fulmar_em` is **signed off: SIGNOFF PASS** (29 checks, both modes,
-on the flow's own final database and GDS of run top-route-5), with thin
-margins: hold +1.5 ps at FF and the worst slew 0.6 ps under its limit.
-
-The RTL is frozen at commit d51c265 (see the specification, "RTL freeze",
-which lists the one change since: the lane queue's assertion, commit
-d256316, asked for by the top's gate-level runs).
+Since top-route-5 the design has changed, so the top at this commit is
+**not signed off**. The partition's final database is unchanged and stays
+**SIGNOFF PASS** (route-6), but its timing views are now written at the
+boundary slews that the top must deliver (150 ps at data inputs, 40 ps at
+the clock pin, as each pin's `max_transition`) and record the registers'
+mean clock latency at each corner. The top's tree aligns each partition
+copy's clock with its own registers from that figure. The RTL now
+acknowledges register writes with read data 0: the gate-level four-state
+run found `csr_rdata` unknown on write acknowledges before the first core
+read. The top is being rebuilt from synthesis with these changes (run
+top-route-6). Its detailed routing ended with 0 violations, but global
+routing left setup at -43.5 ps and 64 slew pins at SS, and its repair stage
+had not finished at this commit.
 
 Closed:
-- specification, interface and design review (`doc/`), with every review
-  finding and the five cases of the second reading covered by a test or run;
-- reference model, cycle model, RTL of both levels at full size, with
-  `LANE_QUEUE_DEPTH` = 9 chosen from the first cell count;
+- specification, interface and design review (`doc/`), reference model,
+  cycle model, RTL of both levels at full size (`LANE_QUEUE_DEPTH` = 9);
 - the top-level testbench; lock, design, bench, coverage and mutants pass at
-  both levels, and coverage runs in CI;
-- constraints for `func` and `shift` at both levels;
-- the partition from synthesis to GDS and its hand-off views (abstract,
-  Liberty and SPEF for each corner, each corner in a session of its own,
-  netlist, SDC for each mode), the Liberty views with the routed wires;
-- the partition's full `signoff run`: SIGNOFF PASS (run route-6);
-- the partition's scan shift simulation on its final netlist (two chains,
-  4,809 flops) and SLVT share (0.1%);
-- the top from synthesis to GDS in the flow (top-route-5): global routing
-  without overflow, detailed routing to 0 violations, and a repair stage
-  that mends setup, hold and slew on the extraction by Vt swaps alone,
-  keeping every wire;
-- the top's full `signoff run`: SIGNOFF PASS (top-route-5), setup +8.9 ps
-  at SS, no slew pin, every other check passing, and its figures recorded in
-  `runs/signoff.csv`;
-- the top's scan shift simulation on its final netlist (9 chains, 24,656
-  flops), its floorplan check (pins clear of straps and macros, no plain
-  channel, pin order) and SLVT share (0.1%);
-- the four-state reset simulation (with Yosys elaborating the RTL first).
+  both levels (bench 3.999 lookups per cycle, 12 cycles, 269 cycles with
+  the write-acknowledge change), and coverage runs in CI;
+- the partition from synthesis to GDS, its full `signoff run` (route-6),
+  scan shift simulation, SLVT share and gate-level four-state run;
+- the top's flow to GDS and full `signoff run` at top-route-5;
+- flat timing's port reference: the budgets count from the top's own
+  registers, and flat hold then equals the top's own figure at every corner;
+- the partition's pin order: the placer's order from connectivity, with
+  each bus on one edge and every pin on its layer's track (floorplan check);
+- the late kit update as a script (`make kit-update`) and the count of
+  banned instances (0 at both signed-off levels).
 
-Open (each but the kit update in `signoff/pending`, with its figure and cause):
-- flat timing across the hierarchy on the final databases fails: func setup
-  -18.6 ps at SS into the partitions and -15.5 ps to an output port, and
-  hold -28.9 ps at SS, -10.4 ps at FF and -3.0 ps at TT, the worst each time
-  from an input port, whose delay counts from a reference register that is
-  a partition's in the flat run (`runs/flat_timing.rst`); the top's own
-  sign-off, which times the partitions by their views, passes;
-- the ECO for the late kit update;
-- the partition's pins are not in bus index order, since ordered bus groups
-  overflowed global routing beside the memories at its edges;
-- the four-state reset simulation runs in Icarus only after Yosys has
-  elaborated the RTL.
-
-Weaknesses found on the way and not yet removed: a stage's hash includes
-its thread count, so `THREADS=N` on the command line rebuilds a level from
-synthesis; a stage's hash follows the previous stage's hash, not its
-database, so an input change that leaves a database unchanged still redoes
-every later stage, and a change to a file that both levels source (such as
-`flow/common/eco.tcl`) redoes the partition's later stages, its views and
-then the whole top; at the top, the repair stage cannot route again (the
-router's incremental passes stopped on pins without an access point in
-three runs), so whatever Vt swaps cannot mend stays for sign-off to show;
-and the top's hold margin at the fast corner is thin (+1.5 ps on the flow's
-extraction).
+Open (in `signoff/pending` where a check misses):
+- flat timing: setup -18.6 ps at SS into the partitions on top-route-5,
+  where the top drove partition pins at up to 865 ps of slew; the fix is in
+  top-route-6, not yet finished (`runs/flat_timing.rst`);
+- the top's gate-level four-state run, until top-route-6's netlist exists;
+- the top's repair stage cannot size, buffer and route again on the routed
+  database (DRT-1231 in three runs), which the kit-update ECO needs;
+- the kit-update ECO stages, their sign-off configurations and the hand-off
+  views of both builds;
+- one clean `make signoff` from a fresh checkout.
 
 ## Targets and results
 
