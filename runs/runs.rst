@@ -241,10 +241,10 @@ produce the figure.
      - top_route.rst
    * - top-route-6
      - fulmar_em
-     - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; detailed routing done, repair stage running at the commit that adds this row
-     - -43.5 (global route)
-     - -345.7 (global route)
-     - +10.0 (FF, global route)
+     - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; repair stage by Vt swaps to GDS; not signed off: 64 slew pins (rb_word[16..31] at the partitions, up to 241.9 ps against 150 ps)
+     - +3.5 (flow's extraction; -43.5 at global route)
+     - 0
+     - +7.6 (FF)
      - 0
      - 0 router violations
      - not measured yet

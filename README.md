@@ -47,8 +47,11 @@ acknowledges register writes with read data 0: the gate-level four-state
 run found `csr_rdata` unknown on write acknowledges before the first core
 read. The top is being rebuilt from synthesis with these changes (run
 top-route-6). Its detailed routing ended with 0 violations, but global
-routing left setup at -43.5 ps and 64 slew pins at SS, and its repair stage
-had not finished at this commit.
+routing left setup at -43.5 ps and 64 slew pins at SS. Its repair stage, by
+Vt swaps on the extraction, took setup from -21.6 to +3.5 ps at SS with
+hold at +7.6 ps at FF, and left 64 pins over their slew limit, all of them
+`rb_word[16]` to `rb_word[31]` at the four partitions' inputs (up to
+241.9 ps against the views' 150 ps). Its `signoff run` has not been made.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
