@@ -1,0 +1,178 @@
+Routing again on the routed top: DRT-1231 (scratch rounds top-eco-drt-1 to 3)
+===========================================================================
+
+The kit-update ECO must size up and buffer cells on the routed top and
+route the changed nets again. In three runs of the repair stage the router
+stopped with DRT-1231 on a scan flop that the repair had not touched, so the
+stage now works by Vt swaps only. These scratch rounds find the cause on
+the signed-off top database of run top-route-5 and show a round that routes
+clean with every untouched wire kept.
+
+Every round starts from a copy of that run's ``11_eco.odb``, with the
+partition's timing views that match it. The edits are the same in each
+round: the 250 cells nearest the endpoints of the worst setup paths at the
+slow corner (placement estimate) take the next drive size of their family
+and Vt, and the 40 signal nets with the most loads get a ``BUFx4f`` beside
+their driver. Unchanged cells are locked while legalizing (largest move
+2.1 um), the wires of every net on a changed cell are destroyed, and
+incremental global routing lays their guides. The router ran on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - instances resized / added / moved only
+     - 250 / 40 / 0
+   * - instances held in place
+     - 32,093
+   * - nets routed again (wires destroyed)
+     - 461
+   * - untouched nets with wires
+     - 33,136
+
+Stock router (top-eco-drt-1)
+----------------------------
+
+The router's incremental run ended in its second iteration::
+
+   [INFO DRT-0199]   Number of violations = 2287.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [ERROR DRT-1231] Pin g_port\[2\].u_hash/key\[50\]_reg/D does not have access point
+
+That is the pin and the iteration of the repair stage's stop on the same
+database in run top-route-5. The round wrote no routing (4,353 s).
+
+Cause
+-----
+
+The router works in windows of 7 by 7 gcells. Its first three iterations
+place the window edges at gcell offsets 0, -2 and -5, and on a routed
+database they run every window that holds routing. A net that crosses a
+window edge is split there, and the split stays in the wire. Where the edge
+crosses a pin's metal, the wire can end on the pin while all of the pin's
+access points lie on the other side of the edge. When a later window has
+its edge on that same gcell line, the router takes the wire end as a
+connection to the pin and looks for one of the pin's access points inside
+the window. It finds none and stops with DRT-1231. After its first
+iteration the router only runs windows that hold violations, so a latent
+end is met only where the new routing leaves a violation in such a window.
+The first route never came back to those lines, since its last windows
+there were clean.
+
+On ``g_port[2].u_hash/key[50]_reg/D`` the wire comes in from the west on
+M2 and ends at x = 18.810 um, which is gcell line 33 (570 nm gcells). The
+pin's M2 shape runs from 18.806 to 18.958 um, and its access points are at
+18.837, 18.873 and 18.909 um. The windows of offset -2 have an edge on line
+33, and the one west of it holds the wire end and no access point.
+
+A script reads, for every routed net, the wire points that lie on one of
+its own pins and on a gcell line, and checks each against the pin's stored
+access points and every window that the router's steps use. It finds 27
+such ends on this database, all on M2, meeting windows of offsets -2, -3
+and -5. It names three of the four pins of the earlier stops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (SDFHx1)
+     - Wire end on the pin
+     - Access points
+     - Windows
+     - Next to it
+   * - ``g_port[2].u_hash/key[50]_reg/D``
+     - (18.810, 141.597)
+     - 18.837 to 18.909, east
+     - offset -2
+     - same row: ``_1840_`` XNOR2x1 and ``hold12595`` BUFx2, unchanged;
+       nearest changed cell 15 um away; ``u_shard0`` 14.0 um away
+   * - ``g_port[1].u_hash/key[70]_reg/D``
+     - (17.100, 169.677)
+     - 17.109 to 17.181, east
+     - offset -5
+     - same row: ``hold10050`` BUFx2, ``key[69]_reg``, unchanged;
+       ``u_shard2`` 2.7 um away
+   * - ``lk2_rsp_tag[7]_reg/SI``
+     - (196.650, 140.517)
+     - 196.569 to 196.641, west
+     - offset -5
+     - same row: ``place7942`` BUFx3 abutting, unchanged;
+       ``u_shard1`` 13.0 um away
+   * - ``lk2_rsp_tag[0]_reg/SI``
+     - not latent here
+     - 196.569 to 196.641
+     - none
+     - its stop was on the database of run top-route-4, which is not kept
+
+None of the other candidates fits. The router computes pin access again in
+each run (``[INFO DRT-0165] Start pin access``), and the pins' access points
+from the stored sets put the failing windows exactly where the router
+stopped. No changed or moved cell stands beside any of the pins, and the
+failing window in the first round holds no changed cell, only new routing.
+The supply rails run along the row edges on M1 and M2, and the M3 landing
+pads of the strap vias stand 0.2 um or more beside the pins, none over a
+pin shape. The partitions stand 2.7 um or more away.
+
+Fix
+---
+
+The router's own steps are run one at a time (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` for each step and
+``drt::step_end``), with the stock sizes, costs and order. A step whose
+window would meet a latent end is moved to the nearest offset that meets
+none; a step with no free offset is left out. Here offsets -2, -3 and -5 of
+the 7-gcell windows, and every offset of the 3- and 5-gcell windows, meet a
+latent end. With the stock ripup modes the router also tore up and routed
+again untouched nets next to its violations, so every step runs in INCR
+mode, in which nets routed before the run are never ripped up.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Router
+     - Violations by iteration
+     - Time
+     - Untouched nets changed
+   * - top-eco-drt-1
+     - stock
+     - 2,287, then DRT-1231 in the second
+     - 4,353 s, stopped
+     - (no routing written)
+   * - top-eco-drt-2
+     - stepped, windows moved, stock ripup
+     - 2,287, 769, 711, 58, 0
+     - 7,648 s
+     - 569 of 33,136 (same geometry for 32,567)
+   * - top-eco-drt-3
+     - stepped, windows moved, INCR throughout
+     - 657 at 10% of the 5th iteration, then stopped
+     - stopped unfinished
+     - not compared
+
+The wires were compared net by net against the signed-off database, for
+every net without a changed instance: the merged area of its wire on each
+layer (exclusive or) and its via placements. In round 2 every net kept a
+wire and no net of two or more pins was left open.
+
+Change for the repair stage
+---------------------------
+
+Not made yet. Round 2 shows that the latent ends are the cause: with the
+windows moved off them, the router ran to 0 violations where the stock
+router stopped. It still changed the wires of 569 untouched nets, so it does
+not yet meet the stage's rule that every untouched wire stays. Round 3,
+which keeps every earlier net in place, was stopped unfinished, and a
+fourth run with the same settings ended with it. The repair stage keeps
+working by Vt swaps alone until a round routes clean with every untouched
+wire kept.
+
+What was not checked
+--------------------
+
+Round 3 and the fourth run did not finish. No round was run on top-route-6's
+database. Timing after round 2 was not measured. The script that finds
+latent ends was not seen to fail on a database without them.
