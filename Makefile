@@ -8,17 +8,29 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
+# Thread counts are pinned for each stage: the placer's, resizer's and
+# router's results follow the count, so a stage's count is part of its stamp
+# and no command-line THREADS changes it. THREADS serves the checks only.
 THREADS := 4
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-
+THREADS_synth := 4
+THREADS_views := 4
+THREADS_floorplan := 4
+THREADS_scan := 4
+THREADS_pdn := 4
+THREADS_place := 4
+THREADS_detail := 4
+THREADS_cts := 4
+THREADS_stitch := 4
+THREADS_groute := 4
 # Detailed routing takes most of a level's run time. The top's gets 12 of
-# the 15 cores, and the rest serve checks beside it. Each count is part of
-# its stage's stamp, since the router's result follows it.
+# the 15 cores, and the rest serve checks beside it.
 THREADS_droute := 8
 THREADS_eco := 8
+THREADS_finish := 4
 THREADS_fulmar_em_droute := 12
 THREADS_fulmar_em_eco := 12
-threads = $(or $(THREADS_$(2)_$(1)),$(THREADS_$(1)),$(THREADS))
+threads = $(or $(THREADS_$(2)_$(1)),$(THREADS_$(1)),$(error no thread count for stage $(1)))
 PYTHON := python3
 
 LEVELS := fulmar_shard fulmar_em
@@ -39,17 +51,24 @@ sdc = $(wildcard constraints/$(1).*.sdc)
 # only those count in their hashes; the shift mode's SDC is sign-off's.
 flow_sdc = constraints/$(1).func.sdc
 
+# The partition's views, which the top reads: its abstract in synthesis,
+# and every view in its own stages, by content
+SHARD_SOURCE := $(BUILD)/fulmar_shard/$(shell expr $(words $(STAGES_fulmar_shard)) + 1)_$(lastword $(STAGES_fulmar_shard)).odb
+SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef \
+  _slow.latency _fast.latency _typical.latency)
+SYNTH_INPUTS_fulmar_em := $(BUILD)/fulmar_shard/views/fulmar_shard.lef
+
 # synthesis
 # Worst-case libraries; DFFHQx4 has no scan twin, and SLVT waits for the critical paths after placement.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
-SYNTH_SETTINGS := CORNER=WC NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+SYNTH_SETTINGS := CORNER=WC NUM_CORES=$(THREADS_synth) DONT_USE_CELLS="$(DONT_USE)"
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1)/orfs $(SYNTH_SETTINGS)
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 define synthesis
-$(BUILD)/$(1)/1_synth.md5: FORCE
-	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call flow_sdc,$(1))
+$(BUILD)/$(1)/1_synth.md5: $(SYNTH_INPUTS_$(1)) FORCE
+	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call flow_sdc,$(1)) $(SYNTH_INPUTS_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.md5
 	rm -rf $(BUILD)/$(1)/orfs
@@ -69,21 +88,27 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 
-# files that a stage reads besides its own script: the level's shared files
-# and whatever the script sources from other folders
+# files that a stage reads besides its own script and the previous stage's
+# database: the level's shared files
 helpers = $(filter-out $(addprefix flow/$(1)/,$(addsuffix .tcl,$(STAGES_$(1)))),$(wildcard flow/$(1)/*.tcl))
-sourced = $(shell sed -n 's/^source \(flow\/[^ ]*\|scripts\/[^ ]*\).*/\1/p' flow/$(1)/$(2).tcl)
+# and whatever the script sources from other folders. The reports come
+# after the database is written, so report.tcl and the check scripts it and
+# the global-route stage source are not inputs: a change to them redoes no
+# stage.
+sourced = $(filter-out flow/common/report.tcl,$(shell sed -n 's/^source \(flow\/[^ ]*\).*/\1/p' flow/$(1)/$(2).tcl))
 
 # The top's stages read the partition's views as well.
-STAGE_INPUTS_fulmar_em := $(BUILD)/fulmar_shard/views.md5
+STAGE_INPUTS_fulmar_em := $(SHARD_VIEWS)
 
 # OpenROAD stages: level, number, stage, previous database's name
 define stage
-$(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4:.odb=.md5) $(STAGE_INPUTS_$(1)) FORCE
-	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3),$(1))' $$< $(STAGE_INPUTS_$(1)) \
+# A stage's stamp hashes the previous stage's database itself, so a stage
+# that is redone with the same result redoes none after it.
+$(BUILD)/$(1)/$(2)_$(3).md5: $(BUILD)/$(1)/$(4) $(STAGE_INPUTS_$(1)) FORCE
+	@flow/common/stamp.sh $$@ 'threads=$(call threads,$(3),$(1))' $(BUILD)/$(1)/$(4) $(STAGE_INPUTS_$(1)) \
 	  $(sort flow/common/libraries.tcl $(call helpers,$(1)) $(call sourced,$(1),$(3))) flow/$(1)/$(3).tcl $(call flow_sdc,$(1))
 
-$(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).md5 | $(BUILD)/$(1)/$(4)
+$(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).md5
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_INPUT=$(BUILD)/$(1)/$(4) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	  openroad -no_init -no_splash -threads $(call threads,$(3),$(1)) -exit flow/$(1)/$(3).tcl > $(BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
@@ -128,18 +153,14 @@ $(foreach level,$(LEVELS),$(eval $(call final,$(level))))
 
 # Partition views for the top: the abstract and one timing model per corner,
 # each corner in a session of its own, from the partition's last database
-SHARD_SOURCE := $(BUILD)/fulmar_shard/$(shell expr $(words $(STAGES_fulmar_shard)) + 1)_$(lastword $(STAGES_fulmar_shard)).odb
-SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef \
-  _slow.latency _fast.latency _typical.latency)
+$(BUILD)/fulmar_shard/views.md5: $(SHARD_SOURCE) FORCE
+	@flow/common/stamp.sh $@ 'threads=$(THREADS_views)' $< flow/common/views.tcl $(call sdc,fulmar_shard)
 
-$(BUILD)/fulmar_shard/views.md5: $(SHARD_SOURCE:.odb=.md5) FORCE
-	@flow/common/stamp.sh $@ 'threads=$(THREADS)' $< flow/common/views.tcl $(call sdc,fulmar_shard)
-
-$(SHARD_VIEWS) &: $(BUILD)/fulmar_shard/views.md5 | $(SHARD_SOURCE)
+$(SHARD_VIEWS) &: $(BUILD)/fulmar_shard/views.md5
 	mkdir -p $(BUILD)/fulmar_shard/views $(BUILD)/fulmar_shard/logs
 	for corner in slow fast typical; do \
 	  FLOW_LEVEL=fulmar_shard FLOW_INPUT=$(SHARD_SOURCE) FLOW_OUTPUT=$(BUILD)/fulmar_shard/views FLOW_CORNER=$$corner \
-	    $(OPENROAD) flow/common/views.tcl > $(BUILD)/fulmar_shard/logs/views_$$corner.log 2>&1 \
+	    openroad -no_init -no_splash -threads $(THREADS_views) -exit flow/common/views.tcl > $(BUILD)/fulmar_shard/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/fulmar_shard/logs/views_$$corner.log; exit 1; }; \
 	done
 	# the SDC copies keep their sources' dates
@@ -147,9 +168,6 @@ $(SHARD_VIEWS) &: $(BUILD)/fulmar_shard/views.md5 | $(SHARD_SOURCE)
 
 .PHONY: views-fulmar_shard
 views-fulmar_shard: $(SHARD_VIEWS)
-
-# The top's database and floorplan read the partitions by their abstract.
-$(BUILD)/fulmar_em/1_synth.odb $(BUILD)/fulmar_em/2_floorplan.odb: $(SHARD_VIEWS)
 
 # checks on the partition's placed database
 SHARD_PLACED := $(BUILD)/fulmar_shard/6_detail.odb
@@ -308,3 +326,6 @@ banned-$(1): $(BUILD)/$(1)/final.odb $(KIT_UPDATE)/dont_use.txt
 	BANNED_DB=$$< BANNED_LIST=$(KIT_UPDATE)/dont_use.txt openroad -exit -no_init -no_splash eco/count_banned.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call banned_level,$(level))))
+
+# Hand-off views of both levels (mk/handoff.mk)
+include mk/handoff.mk

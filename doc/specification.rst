@@ -686,6 +686,57 @@ with repeaters. Each side of the boundary therefore gets 0.40 ns of the
 0.943 ns period for the wire outside the partition, and the partition's own
 register at the pin takes the rest.
 
+Timing closure rules
+====================
+
+The partition's timing views take each data input at 150 ps of slew and the
+clock pin at 40 ps, and carry those slews as each pin's limit. The resizer
+judges a net's slew at its driver only, not at a partition pin. In run
+top-route-6 the 16 nets ``rb_word[16]`` to ``rb_word[31]``, each driven by one
+synthesis buffer across the central column to all four copies, reached the
+copies' pins at up to 242 ps, and no repair round touched them. The top's
+placement stage therefore gives each partition input pin whose estimated
+slew is over 80% of its limit a buffer of its own beside the pin.
+
+Sign-off holds the registers on port paths within 47.15 ps (5% of the
+period) of the mean clock arrival at every corner. The top's tree puts a
+delay buffer ahead of each leaf whose port registers average more than 20 ps
+before the mean at the slow corner, and takes out the delay buffer above each
+leaf whose latest port register is more than 20 ps after it. The stitch stage
+does the same once the chains' end registers are known. The figures are
+placement estimates: routing moved the late registers of top-route-6 by 10
+to 22 ps.
+
+Each level repairs with margins that its sign-off has been seen to keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stage aim
+     - Sign-off limit
+     - Reason
+   * - Setup, partition
+     - 5 ps at SS in every repair stage
+     - 0
+     - run route-6 signed off at +9.3 ps
+   * - Setup, top
+     - 40 ps at global route, 12 ps in the repair stage on the routed extraction
+     - 0
+     - top-route-6's repair stage read +3.5 ps, sign-off -0.4 ps on an output path
+   * - Hold, both levels
+     - 10 ps in the resizer's repair; 6 ps in the top's repair stage (Vt swaps)
+     - 0
+     - top-route-5 signed off at +1.5 ps with a 3 ps aim
+   * - Slew
+     - 10% under 320 ps in the repair stages; 80% of a partition pin's limit at placement
+     - 320 ps; 150 ps at partition inputs
+     - routed nets came out slower than the global route's estimate
+   * - Port register arrival
+     - within 20 ps of the mean at the tree and after stitching
+     - 47.15 ps
+     - routing moves the arrivals by up to 22 ps
+
 Scan
 ====
 
@@ -757,6 +808,48 @@ planned 22,000 cells among the depths that sustain 3.8 lookups per cycle, so
 partitions as black boxes, over the planned 18,000 and within the ceiling of
 36,000. The rebuild unit (about 5,800) and the four landing pools (about 1,550
 each) take more than first estimated.
+
+Placed cells
+------------
+
+The final databases hold more cells than synthesis gave, since the flow adds
+the clock trees, the resizer's buffers, hold buffers and the scan stitching
+after synthesis. Counts of standard cells without taps, fillers and decaps,
+from the partition's run route-6 and the top's run top-route-6 (the
+project's count by instance and master name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``fulmar_shard``
+     - ``fulmar_em`` (own cells)
+   * - synthesized
+     - 22,571
+     - 23,831
+   * - flops
+     - 4,809
+     - 5,420
+   * - clock buffers and gates
+     - 1,134
+     - 1,616
+   * - hold buffers
+     - 2,588
+     - 3,898
+   * - repair and other buffers
+     - 2,975
+     - 8,979
+   * - placed in all
+     - 27,419
+     - 36,698
+
+The whole engine, the top and its four partition copies, holds 146,374
+placed cells against the requirements' estimate of about 106,000. The
+difference lies in three places: the top's own logic synthesizes to 23,831
+cells against the 18,000 planned (rebuild unit and landing pools, see
+above); hold buffers, 14,250 over the engine; and buffers of synthesis and
+of the resizer, 8,979 at the top and 11,900 in the four copies. Where the
+hold buffers sit by path has not been counted.
 
 RTL freeze
 ==========

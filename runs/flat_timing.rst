@@ -322,3 +322,47 @@ every data input and 40 ps at the clock pin, and each input pin carries that
 slew as its ``max_transition``, so the top must deliver it. The arc at the
 same pin became -70.7 ps. The top rebuilt with these views (top-route-6)
 had not finished at this record's commit.
+
+Sixth run
+=========
+
+``bash scripts/flat_timing.sh`` on the final databases of top-route-6 and
+route-6, with the parasitics of their sign-off runs (331 s for both modes at
+three corners, 4 threads)::
+
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   func   SS      setup  -0.007    -0.012    -0.000   -0.007      -0.000    -0.007  +0.024  +0.015
+   func   SS      hold   +0.026    0.000     +0.025   +0.000      +0.026    +0.123  +0.060  +0.028
+   func   FF      setup  +0.153    0.000     +0.153   +0.000      +0.153    +0.413  +0.174  +0.243
+   func   FF      hold   +0.001    0.000     +0.001   -0.000      +0.001    +0.036  +0.016  +0.010
+   func   TT      setup  +0.110    0.000     +0.110   +0.000      +0.110    +0.271  +0.116  +0.194
+   func   TT      hold   +0.017    0.000     +0.017   -0.000      +0.017    +0.068  +0.032  +0.018
+   shift  SS      setup  +0.656    0.000     +0.656   +0.000      +0.656    +4.061  +7.507  +9.072
+   shift  SS      hold   +0.026    0.000     +0.025   +0.000      +0.026    +0.123  +0.060  +0.028
+   shift  FF      setup  +0.801    0.000     +0.801   +0.000      +0.801    +5.786  +7.656  +9.300
+   shift  FF      hold   +0.001    0.000     +0.001   -0.000      +0.001    +0.036  +0.016  +0.010
+   shift  TT      setup  +0.749    0.000     +0.749   -0.000      +0.749    +5.173  +7.598  +9.251
+   shift  TT      hold   +0.017    0.000     +0.017   -0.000      +0.017    +0.068  +0.032  +0.018
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   flat_timing: func SS setup: flat WNS -0.007 ns
+   flat_timing: FAIL
+
+Against top-route-5, every class moved as the changes meant:
+
+- into the partitions: setup at SS -18.6 ps to -7.1 ps (3 endpoints,
+  -11.6 ps in all). The worst path, ``u_route/request_key[31]_reg`` to
+  ``u_shard1/g_lane[0].u_lane/input_key[31]_reg/D``, reaches the pin at
+  100.3 ps of slew, within the view's 150 ps, but through four BUFx2 and
+  BUFx3 of the resizer at 150 to 247 ps of slew (about 560 ps from the
+  launching register to the pin). Hold into the partitions is +123 ps at SS;
+- clock balance: the copies' registers and the top's registers now meet in
+  the flat run; hold inside the partitions is +28 ps at SS and +10 ps at FF,
+  and out of the partitions +60 ps and +16 ps;
+- the top's own paths: -0.5 ps on ``lk3_rsp_tag[4]_reg`` to ``lk3_rsp_tag[4]``,
+  the same path as the top's own sign-off miss (-0.36 ps);
+- hold equals the top's own figure at every corner (+1 ps at FF).
+
+The top's own run and the flat run were not compared path by path on the
+boundary; the ``flat - top`` column compares the worst figures only.

@@ -241,11 +241,21 @@ produce the figure.
      - top_route.rst
    * - top-route-6
      - fulmar_em
-     - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; repair stage by Vt swaps to GDS; not signed off: 64 slew pins (rb_word[16..31] at the partitions, up to 241.9 ps against 150 ps)
-     - +3.5 (flow's extraction; -43.5 at global route)
+     - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; repair stage by Vt swaps to GDS; sign-off FAIL on slew (64 pins, rb_word[16..31] at the partitions, up to 241.9 ps against 150 ps), output setup (-0.36 ps) and port skew (63.0 ps against 47.15 ps); flat timing -7.1 ps into the partitions; gate-level four-state PASS
+     - -0.36 (sign-off; +3.5 on the flow's extraction, -43.5 at global route)
+     - -0.36
+     - +1.1 (FF)
      - 0
-     - +7.6 (FF)
-     - 0
-     - 0 router violations
-     - not measured yet
-     - flat_timing.rst
+     - 0 router violations; drc and lvs pass
+     - 5,326 um2 top cell area, 104,210 um2 die, 36,698 placed cells
+     - top_route.rst, flat_timing.rst
+   * - top-route-7
+     - fulmar_em
+     - rebuild from placement: partition input pins' drivers sized up and buffered, port registers held within 20 ps at the tree and after stitching; stopped at global route after three tries (overflow, GRT-0229, an incremental route that did not end)
+     - -66.0 (global route, third try)
+     - -
+     - -23.2 (global route, third try)
+     - 0 at the initial route; the first repair round did not end
+     - -
+     - -
+     - top_route.rst

@@ -736,3 +736,76 @@ swapped only until their nets meet the limit itself, since the wires stay,
 and the hold target of 3 ps was out of reach once the launching registers
 were RVT (sign-off's worst, ``kept[3]_reg`` to ``member_hash[27]_reg/SI``, ends at +1.5 ps). Neither
 keeps a margin for later changes such as the kit update.
+
+Sign-off of the sixth run (top-route-6)
+=======================================
+
+``signoff run signoff/fulmar_em.toml -j 8`` on top-route-6's final database
+and GDS (drc the longest at 2,198 s)::
+
+   SIGNOFF FAIL fulmar_em (not signed off): 25 passed; failed: slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+- electrical: 64 pins over their limit at SS, ``rb_word[16]`` to
+  ``rb_word[31]`` at all four partition copies, worst
+  ``u_shard1/rb_word[30]`` at 241.9 ps against 150 ps (12 pins at TT, 2 at
+  FF). Each of these nets runs from one BUFx2 of synthesis in the rebuild
+  unit to the four copies; the resizer judges a net's slew at its driver
+  (210 ps, under the driver's own 320 ps), so no repair round touched them.
+- slack: ``output_setup/func/SS`` -0.36 ps, ``lk3_rsp_tag[4]_reg/QN`` to
+  ``lk3_rsp_tag[4]``, where the repair stage had read +3.5 ps.
+- clocks: ``port_skew/func/SS/core_clk`` 63.0 ps against 47.15 ps: 30 of
+  1,043 port registers late, the response registers of port 2 behind one
+  clock gate and ``u_control.u_rebuild/rb_slot[0]_reg``, the first flop after
+  a scan input, with its whole branch of the rebuild unit. The tree's step
+  for port registers only delayed early ones; 176 early ones stood 30 to
+  40 ps before the mean.
+- levels: the partition's run predated the write-acknowledge change in
+  ``rtl/fulmar_csr_cfg.sv``; the partition's ``signoff run`` was made again
+  on the unchanged route-6 database: ``SIGNOFF PASS fulmar_shard: 29
+  passed``, with the die-area goal of 18,000 um2 (17,996 um2).
+- record: top cell area 5,326 um2 against 4,980.3 um2 recorded for
+  top-route-5.
+
+
+Seventh run (top-route-7), stopped at global route
+==================================================
+
+A rebuild from placement with three changes for the sixth run's misses
+(``flow/fulmar_em/place.tcl``, ``cts.tcl``, ``stitch.tcl``,
+``flow/common/port_registers.tcl``, and the repair stage's aims in
+``flow/fulmar_em/eco.tcl``), 4 threads a stage.
+
+Partition input pins. After placement's repair, 64 partition input pins
+stood over 80% of their 150 ps limit on the estimate (``rb_word[16]`` to
+``rb_word[31]`` at every copy, up to 210 ps). Sizing each net's BUFx2 up to
+BUFx12f left 56 of them over it, since the wire to the far copies, about
+70 um, sets the slew there; each of those got a BUFx4 beside its pin, and
+then none was over. On the scratch copy of the sixth run's placement the
+sizing alone had been enough.
+
+Port registers. After the tree the early step added delay buffers to 16
+leaves (worst 36.6 to 24.0 ps from the mean at SS), and the new late step
+took out two of the tree builder's delay buffers (worst 24.0 to 19.1 ps).
+After stitching, the 1,043 port registers included the chains' end
+registers: ``rb_slot[0]_reg``'s leaf stood +51.0 ps late with the rebuild
+unit's gated branch, and taking out ``delaybuf_0_core_clk`` brought the
+worst to 33.1 ps (placement estimates).
+
+Global route did not finish in three tries:
+
+1. with a buffer beside each of the 64 pins (no sizing): the first repair
+   round's incremental routing ended with ``[ERROR GRT-0116] Global routing
+   finished with congestion``; the initial route had needed 29 extra
+   iterations to clear its overflow (top-route-5: 17);
+2. with the sizing and 56 buffers: ``[ERROR GRT-0229] Vertical edge usage
+   exceeds the maximum allowed. (294, 302) usage=65535 limit=3400`` inside
+   the first round's setup repair, a usage count gone below zero;
+3. with the tree's 222 non-default-rule nets set to default rules (a cure
+   for a similar global-router count error in the closing guide): initial
+   route setup -66.0 ps, hold -23.2 ps at SS, and the first round's
+   incremental route had not ended after 32 minutes, against about 6 for a
+   whole round in the sixth run. The run was stopped there.
+
+The sixth run's global route passed four rounds with none of these
+changes. The three tries share the new cells beside the partitions'
+central-column edges; two scratch builds test that (next section).

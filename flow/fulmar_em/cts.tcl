@@ -3,6 +3,7 @@ source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
 source flow/common/clock_tree.tcl
 source flow/common/clock_fixes.tcl
+source flow/common/port_registers.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -195,14 +196,16 @@ puts [format "register tree: %d delay buffers at the root, free registers %.1f p
 report_partition_clocks "after the delay buffers"
 
 # Port registers clocked early: a delay buffer at their gate's or leaf's
-# clock input where they average more than 30 ps before the mean at the slow
+# clock input where they average more than 20 ps before the mean at the slow
 # corner (the ports' limit is 47.15 ps). On the third run's tree one round
-# took the worst from 49.5 to 31.5 ps.
-set core_inputs [get_ports {lk*_req_valid lk*_req_key* lk*_req_tag* lk*_rsp_ready}]
-set core_outputs [get_ports {lk*_req_ready lk*_rsp_valid lk*_rsp_hit lk*_rsp_action* lk*_rsp_tag*}]
-set port_registers [port_register_clock_pins $core_inputs $core_outputs]
+# took the worst from 49.5 to 31.5 ps. In the sixth run, at 30 ps here, 176
+# of them came 30 to 40 ps early on the routed database. Late ones lose a
+# delay buffer above their leaf (flow/common/port_registers.tcl). The scan
+# chains' end registers join these after stitching.
+set port_registers [core_port_registers]
 puts "clock tree: [llength $port_registers] core_clk port registers"
-delay_early_port_registers core_clk $port_registers 30 2 BUFx4_ASAP7_75t_L
+delay_early_port_registers core_clk $port_registers 20 3 BUFx4_ASAP7_75t_L
+hasten_late_port_registers core_clk $port_registers 20 6
 report_partition_clocks "after the port registers' delays"
 
 # Partition clock pins. Each copy gets a driver of its own at its pin, so

@@ -5,6 +5,10 @@ read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 # the slew repair aims this many percent under the 320 ps slew limit
 set eco_slew_margin 10
+# Setup aims further ahead here than in the earlier stages: in the sixth run
+# this stage read +3.5 ps at the slow corner on its own extraction, and
+# sign-off -0.4 ps on lk3_rsp_tag[4], an output path.
+set setup_margin 12
 # No round of sizing, buffering and routing again: at the top, the router's
 # incremental passes stopped each time on a pin without an access point
 # ([ERROR DRT-1231], lk2_rsp_tag[0]_reg/SI and g_port[1].u_hash/key[70]_reg/D
@@ -85,7 +89,9 @@ source flow/common/eco.tcl
 # figure, if that was below the margin already) and the cell's own nets stay
 # under the slew limit. In the fifth run the routed database missed hold by
 # 1.8 ps on a scan path that already held four hold buffers.
-set hold_target 3.0
+# The target keeps hold at least 5 ps clear after sign-off's extraction,
+# which read the sixth run's hold within 1 ps of this stage's.
+set hold_target 6.0
 set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -scene slow])}]
 proc output_slew {inst} {
   set worst 0.0

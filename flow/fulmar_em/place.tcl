@@ -97,7 +97,7 @@ set middle [expr {($column_west + $column_east) / 2}]
 # excluded with pin_macro_clearance on both sides.
 set exclusions {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ne "fulmar_shard"} continue
   set box [$inst getBBox]
   if {[$box yMin] > [[$block getDieArea] yMin]} continue
   set low [expr {max(0.0, double([$box xMin]) / $dbu - $pin_macro_clearance)}]
@@ -204,6 +204,87 @@ puts "scan_en: [::fanout_tree::unbuffer $scan_net] buffers of global placement's
 ::fanout_tree::build [[[$scan_port_buffer findITerm Y] getNet] getName] \
   {{24 12 BUFx4f_ASAP7_75t_R} {8 60 BUFx12f_ASAP7_75t_R} {8 400 BUFx12f_ASAP7_75t_R}} 8
 estimate_parasitics -placement
+repair_design
+
+# repair_design judges a net's slew at its driver only, not at a partition's
+# input pins, whose views limit it to 150 ps: in the sixth run rb_word[16] to
+# rb_word[31], each driven by one BUFx2 across the die to the four copies,
+# reached the copies' pins at up to 242 ps after routing, and no repair round
+# touched them. The driver of a net with a partition input pin over 80% of
+# its limit here takes a stronger buffer of its own Vt; a pin still over it
+# gets a buffer of its own beside it. In a first try of the seventh run a
+# buffer went beside each of the 64 such pins straight away, and global
+# routing's first repair round then ended with overflow.
+set file [open $partition_views/fulmar_shard_slow.lib]
+set matches [regexp -all -inline \
+  {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} [read $file]]
+close $file
+set pin_limits [dict create]
+foreach {all name limit} $matches {
+  dict set pin_limits $name $limit
+}
+if {[dict size $pin_limits] == 0} {
+  error "fulmar_shard_slow.lib: no input pin with a max_transition"
+}
+# the partition input pins over 80% of their limit, by net
+proc slow_partition_pins {pin_limits} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fulmar_shard"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name [[$iterm getMTerm] getName]
+      # the clock pin is the clock tree's, which gives each copy its own driver
+      if {$name eq "core_clk"} continue
+      if {![dict exists $pin_limits $name]} {
+        error "[$inst getName]/$name: no max_transition in the partition's view"
+      }
+      set pin [get_pins [$inst getName]/$name]
+      if {[get_property $pin slew_max] > 0.8 * [dict get $pin_limits $name]} {
+        dict lappend nets [[$iterm getNet] getName] $pin
+      }
+    }
+  }
+  return $nets
+}
+set slow_nets [slow_partition_pins $pin_limits]
+set resized 0
+dict for {net pins} $slow_nets {
+  set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "$net: a partition input without a driver"
+  }
+  set inst [get_cells [[$driver getInst] getName]]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_([RLS]+)$} $master all vt]} {
+    error "$net: driver $master is not a buffer"
+  }
+  foreach size {BUFx6f BUFx12f BUFx16f} {
+    replace_cell $inst [lindex [get_lib_cells ${size}_ASAP7_75t_$vt] 0]
+    if {[lmap pin $pins {expr {[get_property $pin slew_max] > 0.8 * [dict get $pin_limits [get_property $pin lib_pin_name]] ? 1 : [continue]}}] eq ""} break
+  }
+  incr resized
+}
+estimate_parasitics -placement
+set left [slow_partition_pins $pin_limits]
+puts "partition input pins over 80% of their slew limit: [llength [concat {*}[dict values $slow_nets]]] on [dict size $slow_nets] nets, whose drivers took a stronger buffer; [llength [concat {*}[dict values $left]]] left"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_buffers 0
+dict for {net pins} $left {
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_pin_buffer_$pin_buffers -net_name partition_pin_net_$pin_buffers
+    incr pin_buffers
+  }
+}
+estimate_parasitics -placement
+set left [slow_partition_pins $pin_limits]
+puts "partition input pins: $pin_buffers given a buffer beside them; [llength [concat {*}[dict values $left]]] still over 80% of their limit"
+if {[dict size $left]} {
+  error "partition input pins still over 80% of their slew limit: [dict keys $left]"
+}
 repair_design
 
 # Synthesis ties constant inputs to one cell each; a tie with 88 loads gave

@@ -3,6 +3,7 @@ source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
 source flow/common/clock_tree.tcl
 source flow/common/scan_chains.tcl
+source flow/common/port_registers.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -183,6 +184,16 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 puts [format "after slew repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The chains' end registers are port registers now. In the sixth run
+# rb_slot[0], the first flop after a scan input, came 63 ps after the mean
+# with the whole rebuild unit's branch, against a limit of 47.15 ps.
+set port_registers [core_port_registers]
+puts "stitched: [llength $port_registers] core_clk port registers"
+delay_early_port_registers core_clk $port_registers 20 2 BUFx4_ASAP7_75t_L
+hasten_late_port_registers core_clk $port_registers 20 6
+detailed_placement
+estimate_parasitics -placement
 
 # Hold with scan_en free so the shift paths get theirs too, then setup
 # again; two rounds, the second on the legal placement, as in the partition.

@@ -1,0 +1,404 @@
+===========================
+Fulmar-EM integration notes
+===========================
+
+The chip integrates ``fulmar_em`` as one hard block. It holds four copies of
+the hardened partition ``fulmar_shard`` (``u_shard0`` to ``u_shard3``) and
+four shadow SRAMs. The top's netlist instantiates the partition as a module,
+so both levels are handed off, each with its own layout, abstract, netlist,
+constraints, and a timing model and parasitics at each corner. Ports and
+registers are described in the document "Fulmar-EM interface", and the
+design in the document "Fulmar-EM block specification".
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL/`` from each level's final database and GDS
+(``build/LEVEL/final.odb`` and ``final.gds``). ``make handoff-fulmar_shard``
+writes the partition's alone, and ``make handoff-fulmar_em`` writes the top's
+with the partition's beside them. The rules are in ``mk/handoff.mk``, and
+``scripts/handoff_views.tcl`` writes every view but the GDS, which is copied.
+Each corner is written in an OpenROAD session of its own, because with
+several corners loaded the fast model takes the slow corner's clock to
+output and hides hold misses at the level above. The abstract, netlist and
+constraints come from one more session without a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout, with the kit's cells and, at the top, the partition's layout merged in
+   * - ``LEVEL.lef``
+     - abstract: outline, signal and supply pins, and every layer blocked inside the outline
+   * - ``LEVEL.v``
+     - netlist without taps and fillers (every cell that has supply pins only)
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, as sign-off reads them
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted with the kit's rules
+   * - ``LEVEL_slow.latency``, ``_typical.latency``, ``_fast.latency``
+     - each clock's latency at the level's own registers (see `Clock latency`_)
+
+The top's netlist instantiates ``fulmar_shard`` four times and
+``fakeram_256x128`` four times. The partition's netlist instantiates
+``fakeram_256x128`` four times and ``fakeram7_256x32`` twice. The memories'
+views are the kit's own and are not copied. The kit ships no layout for them,
+so they are empty cells in both GDS files.
+
+The kit has one set of extraction rules, which serves every corner, so the
+three SPEF files of a level hold the same values.
+
+Each target ends with ``scripts/check_handoff.py``, which fails when a view
+is missing or empty, when a model lacks a cell named after the level or any
+port of the level's netlist, when the abstract lacks the level's macro or a
+pin for any port, when a SPEF names another design or a latency file has
+no ``core_clk`` figure, and when the top's
+netlist instantiates a block that is not handed off beside it. It was seen
+to fail on a broken copy of the hand-off folder, in which the partition's
+fast model had ``rb_done`` renamed, its abstract had lost the ``scan_en``
+pin, the top's typical SPEF was empty and its GDS missing::
+
+   check_handoff fulmar_shard: fulmar_shard_fast.lib: lacks 1 of 963 ports, first ['rb_done']
+   check_handoff fulmar_shard: fulmar_shard.lef: lacks 1 of 963 ports, first ['scan_en']
+   check_handoff fulmar_em: fulmar_em.gds: missing
+   check_handoff fulmar_em: fulmar_em_typical.spef: empty
+   check_handoff: FAIL
+
+With the GDS and SPEF back and the top's model and abstract renamed to
+another cell, it reported ``no cell fulmar_em`` and ``no MACRO fulmar_em``.
+Run on the top alone, it reported that ``fulmar_em.v`` instantiates
+``fulmar_shard``, which is not handed off beside it.
+
+The ECO build is handed off by the same rules from its own databases and the
+updated kit's Liberty and extraction rules::
+
+   make handoff HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update
+
+which writes ``build/eco/handoff/LEVEL/``. The memories keep the installed
+kit's views, since the kit update does not change them.
+
+Timing models
+=============
+
+A model is written by ``write_timing_model`` from the level's functional
+constraints without their driving cells, which would otherwise count in
+every arc. Data inputs are taken at 150 ps of slew and clock pins at 40 ps,
+and the model states these slews as each input pin's ``max_transition``. Its
+setup, hold and clock tree figures are scalar at those slews, so the chip
+must keep every input within them. ``scan_en`` is left free, so the models
+carry the shift mode's arcs too. The source latency is zero, and the model's
+arcs count from the clock edge at the level's clock pin, with the level's
+whole clock tree inside them.
+
+On the final database of run route-6 the hand-off sessions wrote the
+partition's models, abstract and netlist identical byte for byte to the
+views that the top's stages and the top's sign-off read, and the same
+parasitics.
+
+The memories have a typical-corner Liberty only. Both levels time them at
+every corner with a 10% derate, so every path through a memory, and every
+figure in the models that rests on one, is an estimate.
+
+Clock latency
+=============
+
+The latency below is the clock's arrival at the level's own registers, from
+the clock pin at 40 ps of slew, with the extracted parasitics. Memories and
+partitions are not counted. The model's clock tree path gives the earliest
+and the latest sink of any kind (rising edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Min to max (ps)
+     - Model's clock tree path (ps)
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - SS
+     - 4,809
+     - 246.1
+     - 224.1 to 270.2
+     - 220.1 to 274.6
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - TT
+     - 4,809
+     - 187.4
+     - 169.9 to 205.1
+     - 167.1 to 208.3
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - FF
+     - 4,809
+     - 152.9
+     - 137.9 to 169.3
+     - 135.7 to 172.7
+   * - ``fulmar_em``
+     - ``core_clk``
+     - SS
+     - 5,319
+     - 574.6
+     - 531.4 to 628.0
+     - 246.7 to 636.8
+   * - ``fulmar_em``
+     - ``core_clk``
+     - TT
+     - 5,319
+     - 437.2
+     - 402.4 to 474.2
+     - 199.8 to 480.3
+   * - ``fulmar_em``
+     - ``core_clk``
+     - FF
+     - 5,319
+     - 358.1
+     - 328.1 to 386.4
+     - 171.8 to 391.2
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - SS
+     - 101
+     - 166.7
+     - 155.4 to 176.9
+     - 153.0 to 179.5
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - TT
+     - 101
+     - 127.4
+     - 118.4 to 135.6
+     - 116.7 to 137.5
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - FF
+     - 101
+     - 104.3
+     - 96.5 to 111.3
+     - 95.1 to 112.8
+
+The partition's rows come from run route-6, whose views and hand-off give
+the same figures. The top's rows were measured by the hand-off sessions on
+the final database of run top-route-5, the top's last signed-off database,
+with the partition's route-6 models.
+
+.. note::
+
+   The top has been rebuilt since top-route-5. Once a top run signs off, its
+   rows must be replaced by the figures in that run's
+   ``build/handoff/fulmar_em/fulmar_em_CORNER.latency``, and this note by the
+   run's name.
+
+Port budgets and their reference
+================================
+
+Every port budget of the top counts from the mean clock arrival at the top's
+own registers, not from the clock pin. The constraints take it from
+``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` provides (the
+constraints source it). It names as reference the register whose latency is
+nearest the mean, leaving out memories and partitions, and it is found again
+in each session. The hand-off sessions on top-route-5 took
+``g_port[3].u_hash/key[24]_reg`` for ``core_clk`` at every corner. The
+chip's tree must therefore treat the ``core_clk`` pin as a sink with the mean
+latency of the table above. The model's latest clock tree path lies 62 ps
+beyond the mean at SS, and balancing to it would clock the top's registers
+that much early.
+
+For example, at SS on top-route-5 the top's registers take ``core_clk``
+574.6 ps after the pin on average. If the neighbouring pipeline's registers
+are clocked at that same moment, a lookup input that leaves them at their
+clock edge must reach the pin within 425 ps, and a lookup output is valid at
+the pin 425 ps before their next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (ps, input and output)
+     - ``shift`` (ps, input and output)
+   * - ``lkp_*``
+     - ``core_clk``
+     - 425 max, 0 min
+     - 425 max, 0 min
+   * - ``csr_*``
+     - ``cfg_clk``
+     - 4,000 max, 0 min
+     - 4,000 max, 0 min
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 425 max, 0 min
+     - 2,000 max, 0 min
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 2,000 max, 0 min
+     - 2,000 max, 0 min
+   * - ``scan_en``
+     - both
+     - held at 0
+     - 2,000 max, 0 min against each clock
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - at most 943 and 8,000 from the pin to the first synchronizer stage, no hold check
+     - as in ``func``
+
+Outputs are loaded with 5 fF, and sign-off drives every input, clocks
+included, with ``BUFx2_ASAP7_75t_R``. The partition's own budgets (470 ps
+into its inputs, 435 ps before the edge at its outputs) are met inside the
+top and need nothing from the chip. They are derived in the block
+specification, section "Partition budgets".
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer of its own domain, and every control register is
+reset synchronously after it. The lengths are derived in the block specification,
+section "Minimum reset lengths", and the behaviour at the ports in the
+interface, sections "Lookup port", "Register port" and "Requests that meet".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``core_rst_n``
+     - 48 ``core_clk`` cycles
+     - drops every lookup in flight without a response, holds ``lkp_req_ready`` and ``lkp_rsp_valid`` low from the seventh ``core_clk`` edge until every table is cleared (256 cycles or more after the reset ends), and ends a register transfer that it cuts with an abort
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - clears the register port and ``ABORTS`` and holds ``csr_ack`` low; tables, core registers and a running command are untouched
+   * - both
+     - both of the above
+     - both of the above
+
+Either reset may be asserted alone, in any cycle, with traffic running.
+Register accesses to core registers wait until the core has cleared its
+tables. A lookup may be presented in the first cycle in which
+``lkp_req_ready`` is high again.
+
+Scan
+====
+
+The design uses full scan with the kit's SDFH flops.
+Shift runs ``core_clk`` and ``cfg_clk`` at 10 ns (100 MHz) with ``scan_en``
+high. ``scan_en`` is a timed input in the shift mode, so the switch between
+shift and capture is timed into every scan multiplexer, clock-gate test
+enable and memory enable. The memory wrappers hold the chip enable low while
+``scan_en`` is high, so shift never writes a table. Clock gates take
+``scan_en`` on their test enable. The SDFH flop has an inverted output only,
+and every chain links one flop's inverted output to the next one's scan
+input, so each flop inverts, and a chain of odd length returns its input
+inverted.
+
+The top has nine chains. Chain ``c`` (0 to 7) runs through a segment of top
+flops and then partition chain ``c mod 2`` of ``u_shard(c / 2)``, and chain
+8 holds the ``cfg_clk`` domain. The lengths below are those of top-route-5
+with route-6's partition, whose scan shift simulation reported ``PASS:
+every scan flop shifted once, 24656 in 9 chains``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Partition segment
+     - Flops
+   * - 0, 2, 4, 6
+     - ``core_clk``
+     - 665
+     - chain 0 of ``u_shard0`` to ``u_shard3`` (2,405)
+     - 3,070
+   * - 1, 3, 5
+     - ``core_clk``
+     - 665
+     - chain 1 of ``u_shard0`` to ``u_shard2`` (2,404)
+     - 3,069
+   * - 7
+     - ``core_clk``
+     - 664
+     - chain 1 of ``u_shard3`` (2,404)
+     - 3,068
+   * - 8
+     - ``cfg_clk``
+     - 101
+     - none
+     - 101
+
+The flop order of each chain is the stitch stage's report
+(``build/LEVEL/reports/8_stitch_chains.rpt``), which the scan shift
+simulation reads. No chain ends on a synchronizer's first stage. The
+partition alone has two chains (``scan_in[1:0]``, ``scan_out[1:0]``), timed
+at 4,000 ps in shift inside the top.
+
+Supply
+======
+
+Both levels have one supply, ``VDD`` and ``VSS``. Static IR drop is limited
+to 3% of the supply, shared out as 1.0% inside a partition and 2.0% in the
+top's own grid, because the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply pins
+     - IR share
+     - Sign-off drop (estimate)
+   * - ``fulmar_shard``
+     - M2 to M6
+     - M6 straps, 0.288 um wide at a 5.4 um pitch, joined by the top's M7 straps
+     - 1.0%
+     - 0.39%, run route-6
+   * - ``fulmar_em``
+     - M2 to M7
+     - M9 straps over the whole height, 1.6 um wide, ``VDD`` and ``VSS`` alternating 5.4 um apart (32 of each)
+     - 2.0%
+     - 0.75%, run top-route-5
+
+The top's grid runs rails on M1 and M2, straps on M5 and M6 in the top's own
+regions, and M7, M8 and M9 straps over the whole die. M8 and M9 carry power
+only. The chip connects the supply on M9. The abstract also shows the rail
+and strap ends that meet the outline on M1, M2, M5, M6 and M8 as supply pin
+shapes, and its M9 pins reach up to 9 nm beyond the outline at the south and
+north edges.
+
+Sign-off computed the drop at TT (0.70 V) on the bench workload's activity,
+with the memories at the project's estimates (3.0 mW for each 256x128 and
+1.2 mW for each 256x32, without characterized data) and each partition at
+its own run's 33.2 mW. It fed the top's grid over the whole length of every
+M9 strap. The chip's bump or pad plan therefore decides the top's real drop,
+which must stay under its 2.0% share.
+
+Estimates and what is not checked
+=================================
+
+These figures are estimates:
+
+* every timing figure that rests on a memory, whose Liberty is typical only
+  and derated by 10%;
+* the memories' power and both IR drop figures;
+* the models' arcs away from the stated input slews, since each arc is taken
+  at one slew.
+
+These were not checked:
+
+* the views of the current top build and of the ECO build, since neither
+  has signed off yet (the top's figures here come from top-route-5);
+* reading the views into a chip-level timing or place-and-route tool;
+* the constraints outside this machine, where ``at_mean_arrival`` needs the
+  sign-off command's ``sdc.tcl``;
+* the GDS beyond its copy, since its checks are those of each level's
+  sign-off run.

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Check a hand-off folder: every view present, and the netlist's ports in each model and abstract.
+
+usage: check_handoff.py HANDOFF_FOLDER LEVEL [LEVEL ...]
+"""
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "typical", "fast")
+KIT_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+MEMORY = re.compile(r"^fakeram")
+
+
+def expected_views(level):
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.func.sdc", f"{level}.shift.sdc"]
+    for corner in CORNERS:
+        names += [f"{level}_{corner}.lib", f"{level}_{corner}.spef", f"{level}_{corner}.latency"]
+    return names
+
+
+def expand(name, msb, lsb):
+    if msb in (None, ""):
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
+def netlist_ports(text, level):
+    """The level's ports, one name per bit, and the modules that its body instantiates."""
+    match = re.search(rf"^module\s+{re.escape(level)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no module {level}")
+    header, body = match.groups()
+    listed = set(re.findall(r"[A-Za-z_]\w*", header))
+    ports = []
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in (part.strip() for part in names.split(",")):
+            ports += expand(name, msb, lsb)
+    declared = {re.sub(r"\[\d+\]$", "", port) for port in ports}
+    if not ports or declared != listed:
+        raise ValueError(f"module {level}: header lists {len(listed)} ports, {len(declared)} declared")
+    instances = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", body, re.M))
+    instances -= {"input", "output", "inout", "wire", "assign"}
+    defined = set(re.findall(r"^module\s+(\w+)", text, re.M))
+    return ports, instances - defined
+
+
+def braced(text, start):
+    """The text from start to the brace that closes the first one opened after it."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start:index + 1]
+    raise ValueError("unbalanced braces")
+
+
+def liberty_missing(text, level, ports):
+    match = re.search(rf'\bcell\s*\(\s*"?{re.escape(level)}"?\s*\)', text)
+    if not match:
+        raise ValueError(f"no cell {level}")
+    cell = braced(text, match.start())
+    pins = set(re.findall(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)', cell))
+
+    # a bus without member pins covers its type's range
+    types = {}
+    for name, body in re.findall(r'\btype\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
+        bounds = re.search(r"bit_from\s*:\s*(\d+).*?bit_to\s*:\s*(\d+)", body, re.S)
+        if bounds:
+            types[name] = sorted(int(value) for value in bounds.groups())
+    for name, kind in re.findall(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*bus_type\s*:\s*"?(\w+)"?', cell):
+        if kind in types:
+            pins.update(expand(name, *types[kind]))
+    return [port for port in ports if port not in pins]
+
+
+def lef_missing(text, level, ports):
+    match = re.search(rf"^\s*MACRO\s+{re.escape(level)}\s*$(.*?)^\s*END\s+{re.escape(level)}\s*$", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no MACRO {level}")
+    pins = set(re.findall(r"^\s*PIN\s+(\S+)\s*$", match.group(1), re.M))
+    return [port for port in ports if port not in pins]
+
+
+def check_level(folder, level, levels):
+    faults = []
+    for name in expected_views(level):
+        path = folder / name
+        if not path.is_file():
+            faults.append(f"{name}: missing")
+        elif path.stat().st_size == 0:
+            faults.append(f"{name}: empty")
+    if faults:
+        return faults
+
+    text = (folder / f"{level}.v").read_text()
+    try:
+        ports, external = netlist_ports(text, level)
+    except ValueError as error:
+        return [f"{level}.v: {error}"]
+
+    # every module that the netlist leaves to others is a kit cell, a memory or a level handed off beside it
+    for module in sorted(external):
+        if KIT_CELL.search(module) or MEMORY.match(module):
+            continue
+        if module not in levels:
+            faults.append(f"{level}.v: instantiates {module}, which is not handed off beside it")
+
+    for corner in CORNERS:
+        name = f"{level}_{corner}.lib"
+        try:
+            missing = liberty_missing((folder / name).read_text(), level, ports)
+        except ValueError as error:
+            missing = None
+            faults.append(f"{name}: {error}")
+        if missing:
+            faults.append(f"{name}: lacks {len(missing)} of {len(ports)} ports, first {missing[:3]}")
+        name = f"{level}_{corner}.spef"
+        with open(folder / name) as file:
+            head = file.read(2000)
+        if f'*DESIGN "{level}"' not in head:
+            faults.append(f"{name}: no *DESIGN \"{level}\" line")
+        name = f"{level}_{corner}.latency"
+        if not re.search(r"^core_clk registers \d+ mean [0-9.]+", (folder / name).read_text(), re.M):
+            faults.append(f"{name}: no core_clk mean latency")
+
+    try:
+        missing = lef_missing((folder / f"{level}.lef").read_text(), level, ports)
+    except ValueError as error:
+        missing = None
+        faults.append(f"{level}.lef: {error}")
+    if missing:
+        faults.append(f"{level}.lef: lacks {len(missing)} of {len(ports)} ports, first {missing[:3]}")
+    if not faults:
+        print(f"check_handoff {level}: {len(expected_views(level))} views, {len(ports)} ports in every model and the abstract")
+    return faults
+
+
+def main():
+    if len(sys.argv) < 3:
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    root = Path(sys.argv[1])
+    levels = sys.argv[2:]
+    failed = False
+    for level in levels:
+        for fault in check_level(root / level, level, levels):
+            print(f"check_handoff {level}: {fault}")
+            failed = True
+    print("check_handoff: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

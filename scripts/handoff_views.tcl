@@ -1,0 +1,221 @@
+# Hand-off views of one level, one corner a session (CORNER=none for the corner-free views)
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set cell_libs [expr {[info exists ::env(KIT_LIBS)] ? $::env(KIT_LIBS) : "$platform/lib/NLDM"}]
+set rules [expr {[info exists ::env(KIT_RCX)] ? $::env(KIT_RCX) : "$platform/rcx_patterns.rules"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+if {$corner ni {slow typical fast none}} {
+  error "CORNER must be slow, typical, fast or none, not '$corner'"
+}
+file mkdir $out
+
+proc need {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+  return $path
+}
+
+# The kit update changes no memory view, so the memories always come from the installed kit.
+proc read_libraries {corner} {
+  source $::platform/liberty_suppressions.tcl
+  suppress_message STA 1111
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+        OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty [need $::cell_libs/asap7sc7p5t_$name]
+    }
+  }
+  read_liberty [need $::platform/lib/NLDM/fakeram_256x128.lib]
+  read_liberty [need $::platform/lib/NLDM/fakeram7_256x32.lib]
+}
+
+read_db [need $::env(DB)]
+set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+  error "$::env(DB) holds [$block getName], not $level"
+}
+
+# A hardened partition inside the level is read by its own model at the same corner.
+set partitions {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      lappend partitions [$master getName]
+    }
+  }
+}
+
+if {$corner eq "none"} {
+  # netlist without taps, fillers and any other cell that has supply pins only
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $physical [$master getName]]} continue
+    set signals [lmap term [$master getMTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : 1}}]
+    if {![llength $signals]} {
+      dict set physical [$master getName] 1
+    }
+  }
+  puts "netlist leaves out [join [lsort [dict keys $physical]] {, }]"
+  write_verilog -remove_cells [dict keys $physical] $out/$level.v
+
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+  # Rails and straps that stand half outside the outline push the blocked
+  # layers past it and over the outer ends of the edge pins, so the
+  # obstructions are clipped to the outline.
+  set file [open $out/$level.lef]
+  set lines [split [read $file] \n]
+  close $file
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [join $lines] -> width height]} {
+    error "$out/$level.lef has no SIZE"
+  }
+  set obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set obstruction 1
+    }
+    if {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set line [format "%sRECT  %s %s %s %s ;" $indent [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
+        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+    }
+    lappend clipped $line
+  }
+  set file [open $out/$level.lef w]
+  puts -nonewline $file [join $clipped \n]
+  close $file
+
+  # The constraints as sign-off reads them. Their port budgets count from the
+  # mean clock arrival at the level's own registers, which the sign-off
+  # command's sdc.tcl finds in the integrator's session.
+  foreach mode {func shift} {
+    file copy -force [need constraints/$level.$mode.sdc] $out/$level.$mode.sdc
+  }
+  puts "handoff $level: netlist, abstract and constraints written to $out"
+  exit
+}
+
+read_libraries $corner
+foreach partition [lsort -unique $partitions] {
+  read_liberty [need $::env(PARTITION_VIEWS)/${partition}_$corner.lib]
+}
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  error "$::env(DB) is not routed; hand-off views come from a routed database only"
+}
+
+# The constraints without driving cells, which would count in every arc of
+# the model. The model's setup, hold and latency figures are scalar, taken at
+# one slew at each input, so the inputs get the slews that the level above
+# must deliver, and the model states them as each pin's max_transition.
+set data_slew 150
+set clock_slew 40
+set ::env(FULMAR_VIEWS) 1
+set ::clock_tree_built 1
+set constraints [file tempfile sdc_copy]
+set file [open [need constraints/$level.func.sdc]]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $constraints $line
+  }
+}
+close $file
+close $constraints
+read_sdc $sdc_copy
+file delete $sdc_copy
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "handoff $level $corner: $clock budgets count from $pin"
+}
+set data_inputs [all_inputs -no_clocks]
+set data_names [lmap port $data_inputs {get_full_name $port}]
+set clock_ports [lmap port [all_inputs] {expr {[get_full_name $port] in $data_names ? [continue] : $port}}]
+set_input_transition $data_slew $data_inputs
+set_input_transition $clock_slew $clock_ports
+
+# scan_en stays free, so the model also carries the shift mode's arcs
+unset_case_analysis [get_ports scan_en]
+
+# Extraction runs in a session of its own, as in the flow's repair stage.
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics.
+set spef $out/${level}_$corner.spef
+set file [file tempfile script extract.tcl]
+puts $file "read_db [file normalize $::env(DB)]"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file [file normalize [need $rules]]"
+puts $file "write_spef [file normalize $spef]"
+close $file
+file delete -force $spef
+exec openroad -no_init -no_splash -threads $threads -exit $script >@ stdout 2>@ stderr
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "extraction wrote no parasitics"
+}
+file delete $script
+read_spef $spef
+
+# the level above adds its own source latency
+set_clock_latency -source 0 [all_clocks]
+
+set model $out/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+# every input pin's slew limit, the slew at which the model was taken
+set file [open $model]
+set text [read $file]
+close $file
+set limits {}
+foreach port $data_inputs {
+  dict set limits [get_full_name $port] $data_slew
+}
+foreach port $clock_ports {
+  dict set limits [get_full_name $port] $clock_slew
+}
+set limited 0
+set pattern {(\n(\s*)pin\("([^"]+)"\) \{\n\s*direction : input;)}
+set pieces {}
+set start 0
+foreach {match whole indent name} [regexp -all -inline -indices $pattern $text] {
+  lassign $whole first last
+  set pin [string range $text {*}$name]
+  if {![dict exists $limits $pin]} continue
+  lappend pieces [string range $text $start $last] "\n[string range $text {*}$indent]  max_transition : [dict get $limits $pin];"
+  set start [expr {$last + 1}]
+  incr limited
+}
+lappend pieces [string range $text $start end]
+if {$limited != [dict size $limits]} {
+  error "max_transition set on $limited input pins of [dict size $limits]"
+}
+set file [open $model w]
+puts -nonewline $file [join $pieces ""]
+close $file
+
+# Each clock's mean latency at the level's own registers, the reference of
+# the port budgets; memories and partitions are not counted.
+set file [open $out/${level}_$corner.latency w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $pins]} {
+    error "$clock reaches no register of $level"
+  }
+  set latencies [lsort -real [lmap {pin corners} $pins {expr {[lindex [dict values $corners] 0] * 1e12}}]]
+  set line [format "%s registers %d mean %.1f min %.1f max %.1f" $clock [llength $latencies] \
+    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies 0] [lindex $latencies end]]
+  puts $file $line
+  puts "handoff $level $corner: $line ps"
+}
+close $file
+puts "handoff $level $corner: timing model and parasitics written to $out"

@@ -22,91 +22,94 @@ commit that adds this README): standard cells in blue (logic), green (flops)
 and red (clock), SRAMs orange, each partition copy drawn from the
 partition's own layout, M4 to M7 wiring light grey.*
 
-![fulmar_shard final](doc/images/fulmar_shard_final.png)
-
-*The partition's signed-off final database, 141.2 x 127.4 um, drawn by
-`make picture-fulmar_shard` from run route-4 (build of commit 256eaf2; run
-route-5 rebuilt it byte for byte): key banks along the south
-edge and bucket tables at the north edge (orange), standard cells (blue).*
-
 ## Status
 
-The partition figures come from its signed-off run route-6 (commit a4a7564).
-The top's figures come from run top-route-5 (commits a4a7564 to a93d094),
-which passed `signoff run` on its final database and GDS. Each run is
-recorded in `runs/`. This README is at the commit that adds it.
+Neither the partition's nor the top's figures below come from a build of
+this commit. This commit changes the build's stamps (each stage now hashes
+the previous stage's database itself, and every stage's thread count is
+pinned), so its first `make` rebuilds both levels from placement of the
+partition on; no build with these stamps has run yet.
 
-Since top-route-5 the design has changed, so the top at this commit is
-**not signed off**. The partition's final database is unchanged and stays
-**SIGNOFF PASS** (route-6), but its timing views are now written at the
-boundary slews that the top must deliver (150 ps at data inputs, 40 ps at
-the clock pin, as each pin's `max_transition`) and record the registers'
-mean clock latency at each corner. The top's tree aligns each partition
-copy's clock with its own registers from that figure. The RTL now
-acknowledges register writes with read data 0: the gate-level four-state
-run found `csr_rdata` unknown on write acknowledges before the first core
-read. The top is being rebuilt from synthesis with these changes (run
-top-route-6). Its detailed routing ended with 0 violations, but global
-routing left setup at -43.5 ps and 64 slew pins at SS. Its repair stage, by
-Vt swaps on the extraction, took setup from -21.6 to +3.5 ps at SS with
-hold at +7.6 ps at FF, and left 64 pins over their slew limit, all of them
-`rb_word[16]` to `rb_word[31]` at the four partitions' inputs (up to
-241.9 ps against the views' 150 ps). Its `signoff run` has not been made.
+- The partition is **SIGNOFF PASS** on its run route-6 (commit a4a7564),
+  and its `signoff run` was made again on the same database at the current
+  RTL: `SIGNOFF PASS fulmar_shard: 29 passed`, the die-area goal included.
+- The top is **not signed off**. Its last full build, top-route-6 (commit
+  9ae90d6 with the flow of 5e10ad9), fails `signoff run` on three listed
+  misses, each in `signoff/pending`: 64 partition input pins over their
+  150 ps slew limit, output setup -0.36 ps at SS on `lk3_rsp_tag[4]`, and
+  port skew of 63.0 ps against 47.15 ps. Its last signed-off run was
+  top-route-5 (commit a93d094).
+- The flow now fixes those causes (`runs/top_route.rst`, sections "Sign-off
+  of the sixth run" and "Seventh run"), but the build with them,
+  top-route-7, stopped at global routing: in three tries the first repair
+  round's incremental routing ended with overflow, with a global-router
+  count error, and then did not finish.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
   cycle model, RTL of both levels at full size (`LANE_QUEUE_DEPTH` = 9);
 - the top-level testbench; lock, design, bench, coverage and mutants pass at
-  both levels (bench 3.999 lookups per cycle, 12 cycles, 269 cycles with
-  the write-acknowledge change), and coverage runs in CI;
-- the partition from synthesis to GDS, its full `signoff run` (route-6),
-  scan shift simulation, SLVT share and gate-level four-state run;
-- the top's flow to GDS and full `signoff run` at top-route-5;
-- flat timing's port reference: the budgets count from the top's own
-  registers, and flat hold then equals the top's own figure at every corner;
-- the partition's pin order: the placer's order from connectivity, with
-  each bus on one edge and every pin on its layer's track (floorplan check);
+  both levels (bench 3.999 lookups per cycle, 12 cycles, 269 cycles), and
+  coverage runs in CI;
+- the partition from synthesis to GDS, its full `signoff run`, scan shift
+  simulation, SLVT share and gate-level four-state run;
+- the four-state reset simulation on both final netlists in plain Icarus
+  with the kit's cell models: `FOUR-STATE PASS` on the partition (route-6)
+  and on the top (top-route-6, 0 unknown control outputs), besides the run
+  on the RTL that Yosys elaborates;
+- flat timing's clock balance and port reference: on top-route-6 with
+  route-6, hold passes at every corner in both modes and the paths out of
+  and inside the partitions pass;
+- the partition's pin order (the placer's, with each bus on one edge and
+  every pin on its layer's track);
 - the late kit update as a script (`make kit-update`) and the count of
-  banned instances (0 at both signed-off levels).
+  banned instances (0 at both signed-off levels);
+- hand-off views by make (`make handoff`, `doc/integration.rst`), tried on
+  the partition's route-6 and the top's top-route-5 databases.
 
-Open (in `signoff/pending` where a check misses):
-- flat timing: setup -18.6 ps at SS into the partitions on top-route-5,
-  where the top drove partition pins at up to 865 ps of slew; the fix is in
-  top-route-6, not yet finished (`runs/flat_timing.rst`);
-- the top's gate-level four-state run, until top-route-6's netlist exists;
-- the top's repair stage cannot size, buffer and route again on the routed
-  database (DRT-1231 in three runs), which the kit-update ECO needs;
-- the kit-update ECO stages, their sign-off configurations and the hand-off
-  views of both builds;
-- one clean `make signoff` from a fresh checkout.
+Open:
+- the top's sign-off, with the three misses above;
+- flat timing: setup -7.1 ps at SS into the partitions on top-route-6
+  (from -18.6 ps on top-route-5), through a chain of weak repair buffers
+  (`runs/flat_timing.rst`, section "Sixth run");
+- the top's global routing with the seventh run's placement;
+- the top's repair stage still works by Vt swaps alone: sizing, buffering
+  and routing again on the routed top stopped on DRT-1231 in earlier runs,
+  and the kit-update ECO needs it;
+- the kit-update ECO stages of both levels and their sign-off
+  configurations, the hand-off views of the ECO build, one clean
+  `make signoff` from a fresh checkout, and release 1.0.
 
 ## Targets and results
 
 Bench figures are from the testbench on the RTL (`signoff run --only bench`).
-Partition figures are from its signed-off run route-6; top figures from the
-signed-off run top-route-5.
+Partition figures are from its signed-off run route-6, top figures from its
+last signed-off run top-route-5, unless a cell names top-route-6.
 
 | Target | Limit | fulmar_shard | fulmar_em | Source |
 |---|---|---|---|---|
 | Sustained lookups per cycle | at least 3.8 | | 3.999 | bench, test=workload |
 | Lookup latency (cycles) | at most 14 | | 12 | bench, test=latency |
 | Insert to commit (cycles) | at most 300 | | 269 | bench, test=insert |
-| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +8.9 ps | sign-off slack |
+| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +8.9 ps; top-route-6 -0.36 ps | sign-off slack |
 | Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | +630 ps | sign-off slack |
-| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +1.5 ps (FF, a scan path into the rebuild unit) | sign-off slack |
-| Slew at SS | at most 320 ps | met | met, worst 319.4 ps | sign-off electrical |
-| Clock pin slew at TT, port skew | at most 60 ps, 47.15 ps | met | met | sign-off clocks |
+| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +1.5 ps (FF); top-route-6 +1.1 ps | sign-off slack |
+| Slew at SS | at most 320 ps, 150 ps at partition inputs | met | met (top-route-5, before the 150 ps input limit); top-route-6 64 pins over, worst 241.9 ps | sign-off electrical |
+| Clock pin slew at TT, port skew | at most 60 ps, 47.15 ps | met | met; top-route-6 port skew 63.0 ps | sign-off clocks |
+| Die area | at most 18,000 and 104,300 um2 | 17,996 um2 | 104,211.7 um2 | sign-off goals |
 | Partition utilization | 56% | 56.15% placed, 58.8% final | | check_floorplan, sign-off placement |
 | Plain channels between partitions | at most 10 um | | none (abutted) | check_floorplan |
 | SLVT share | at most 25% | 0.1% (14 cells) | 0.1% (46 cells) | scripts/vt_share.tcl |
 | Static IR drop | 1.0% partition, 2.0% top | 0.39% (estimate: SRAM power from the project's per-macro figures) | 0.75% (estimate: SRAM power from the project's per-macro figures) | sign-off ir |
 | Power, workload | | 33.2 mW (estimate: SRAM power from the project's per-macro figures) | 167.0 mW (estimate: each partition at its own 33.2 mW, SRAMs from per-macro figures) | sign-off power |
 | Routing violations, DRC, LVS | clean | clean | routing clean; drc passes (258 rules run); LVS clean (metal traced to the pins; the kit has no LVS deck) | sign-off routing, drc, lvs |
-| Cells (synthesized) | ceiling 44,000 / 36,000 | 22,565 | 23,818 | sign-off size |
+| Cells, synthesized | ceiling 44,000 / 36,000 | 22,565 | 23,818 | sign-off size |
+| Cells, placed (no taps or fillers) | | 27,419 | 36,698 (top-route-6); whole engine 146,374 | project count, see the specification, "Placed cells" |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
-| Flat timing across the hierarchy | slack at least 0 | | fails: setup -18.6 ps (SS), hold -28.9 ps (SS), -10.4 ps (FF), -3.0 ps (TT) | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | not started | not started | |
+| Four-state reset, gate level | no control output unknown | pass (route-6) | pass (top-route-6) | tb/four_state/run_gates.sh |
+| Flat timing across the hierarchy | slack at least 0 | | fails on top-route-6: setup -7.1 ps (SS) into the partitions, -0.5 ps on the top's own output path; hold met at every corner | scripts/flat_timing.sh |
+| Late kit update by ECO | every target on the new kit | scripts only | scripts only | |
 
 ## Building and testing
 
@@ -122,17 +125,26 @@ the four-state reset simulation.
 `make signoff` rebuilds both levels from a clean checkout to their final
 databases and GDS, runs `signoff` on the partition and then on the top, and
 then the project's own checks: the floorplan check (utilization, channels,
-pin sides and order), the SLVT share, the scan shift simulation of each level
-and the four-state reset simulation, and flat timing. Each stage is saved
-under `build/LEVEL/` and redone only when the content of its inputs changes;
+pin sides and order), the SLVT share, the scan shift simulation of each level,
+the four-state reset simulation on the RTL and on both final netlists, and
+flat timing. Each stage is saved under `build/LEVEL/` and redone only when the
+content of its inputs changes: its script and the files it sources, the
+functional constraints, its thread count and the previous stage's database
+itself (at the top, also the partition's views). The reports that a stage
+writes after its database, and the check, picture and ECO scripts, are not
+inputs. Each stage's thread count is pinned in the Makefile (4, and 8 for the
+partition's detailed routing and repair, 12 for the top's), so a run repeats
+exactly; `THREADS` sets only the checks' threads.
+
 `make final-LEVEL` stops at the GDS, `make picture-LEVEL` draws a level's
-layout and `make congestion-picture-fulmar_em` the top's global-route usage.
-The partition takes about 65 minutes from synthesis to its views here (4
-threads, 8 for detailed routing and repair). The top takes about 30 minutes
-from synthesis to global routing, 1 hour 50 minutes for detailed routing at
-14 threads, and 5 minutes for its repair stage and finish (run top-route-5);
-its full sign-off about 20 minutes at `-j 14`. A stage's hash includes its thread count, so
-`THREADS=N` on the command line rebuilds the level from synthesis.
+layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
+`make handoff` writes the hand-off views of both levels (`doc/integration.rst`).
+`make kit-update` builds the late kit update under `build/kit_update`.
+The partition takes about 65 minutes from synthesis to its views here. The
+top took about 30 minutes from synthesis to global routing, 1 hour 50
+minutes for detailed routing at 12 threads and 5 minutes for its repair
+stage and finish (run top-route-6); its full sign-off about 40 minutes at
+`-j 8`.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
@@ -149,7 +161,9 @@ KLayout and Python 3.
 | `model/` | SystemVerilog reference model, cycle model, hash-row generator |
 | `constraints/` | SDC of each level in `func` and `shift` |
 | `flow/` | synthesis script and the OpenROAD stages of each level |
-| `scripts/` | the project's own checks (floorplan, SLVT share, scan shift simulation, flat timing) and the pictures |
+| `eco/` | the late kit update: the updated kit by script, the banned-cell count and the ECO scripts |
+| `mk/` | make rules for the hand-off views and the ECO build, included by the Makefile |
+| `scripts/` | the project's own checks (floorplan, SLVT share, scan shift simulation, flat timing, hand-off views) and the pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, design review |
