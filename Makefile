@@ -51,8 +51,8 @@ sdc = $(wildcard constraints/$(1).*.sdc)
 # only those count in their hashes; the shift mode's SDC is sign-off's.
 flow_sdc = constraints/$(1).func.sdc
 
-# The partition's views, which the top reads: its abstract in synthesis,
-# and every view in its own stages, by content
+# The partition's views, which the top reads: its abstract in the synthesized
+# database, and every view in its own stages, by content
 SHARD_SOURCE := $(BUILD)/fulmar_shard/$(shell expr $(words $(STAGES_fulmar_shard)) + 1)_$(lastword $(STAGES_fulmar_shard)).odb
 SHARD_VIEWS := $(addprefix $(BUILD)/fulmar_shard/views/fulmar_shard,.lef .v .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef \
   _slow.latency _fast.latency _typical.latency)
@@ -67,8 +67,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 define synthesis
-$(BUILD)/$(1)/1_synth.md5: $(SYNTH_INPUTS_$(1)) FORCE
-	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call flow_sdc,$(1)) $(SYNTH_INPUTS_$(1))
+$(BUILD)/$(1)/1_synth.md5: FORCE
+	@flow/common/stamp.sh $$@ '$(SYNTH_SETTINGS)' flow/common/synth.tcl flow/$(1)/config.mk $(call rtl,$(1)) $(call flow_sdc,$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.md5
 	rm -rf $(BUILD)/$(1)/orfs
@@ -77,8 +77,10 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.md5
 	cp $(call orfs_results,$(1))/1_2_yosys.v $$@
 	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
 
-# The netlist is rewritten only with a new stamp, so its date stands for its content here.
-$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.v
+# The netlist is rewritten only with a new stamp, so its date stands for its
+# content here. The database reads the abstracts of the level's blocks too:
+# a rewritten abstract redoes it, and the next stage hashes its content.
+$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.v $(SYNTH_INPUTS_$(1))
 	mkdir -p $(BUILD)/$(1)/logs
 	$(call orfs,$(1)) synth >> $(BUILD)/$(1)/logs/1_synth.log 2>&1
 	cp $(call orfs_results,$(1))/1_synth.odb $$@
