@@ -331,3 +331,6 @@ $(foreach level,$(LEVELS),$(eval $(call banned_level,$(level))))
 
 # Hand-off views of both levels (mk/handoff.mk)
 include mk/handoff.mk
+
+# The late kit update's ECO build (mk/eco.mk), which reads the kit files above
+include mk/eco.mk

@@ -237,12 +237,80 @@ to INVxp33 LVT::
 It also fails with a missing list, an empty list and a list whose one name is
 in no library.
 
+Partition ECO
+=============
+
+``eco/fulmar_shard_eco.tcl`` repairs the partition's signed-off database on
+the updated kit (``make kit-eco-fulmar_shard``, rules in ``mk/eco.mk``,
+written to ``build/eco/fulmar_shard``). It reads the copied Liberty files at
+the slow and fast corners and the copy's ``setRC.tcl``, bans every master of
+``dont_use.txt`` again after each repair call, swaps any banned instance to an
+allowed master of the same function, and then works on extractions made with
+the copy's rules: Vt swaps first, which keep every wire, then rounds of
+sizing, buffering and hold repair with every unchanged cell locked during
+legalization, the changed nets' wires destroyed and routed again. The swap
+step was seen to work on a scratch copy with five banned cells planted
+(INVxp33, AOI21xp33 and an SLVT clock gate among them: 0 left, 16 nets routed
+again, 0 router violations), and to fail with a banned list that left a cell
+no allowed master of its function.
+
+The run recorded here (shard-eco-1) started from the final database of run
+route-6, with the stage's own figures on the raised capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-6 on the raised capacitance
+     - after the ECO
+   * - setup at SS, TNS
+     - -33.8 ps, -184.6 ps
+     - +1.5 ps, 0
+   * - setup at FF
+     - +212.9 ps
+     - +212.9 ps
+   * - hold at SS, FF (``scan_en`` free)
+     - +28.6 ps, +9.8 ps
+     - +28.5 ps, +10.3 ps
+   * - pins over the slew limit, capacitance violations
+     - 82, 0
+     - 0, 0
+   * - banned instances
+     - 0
+     - 0
+
+32 Vt swaps took setup to +5.7 ps but left hold at -3.5 ps at FF on the next
+extraction; one round then added two hold buffers and routed 4 nets again
+with 0 router violations, moving no existing cell.
+
+Sign-off with the updated kit (``signoff/fulmar_shard_eco.toml``: the same
+locked limits, ``[[corner]]`` SS, TT and FF with the copy's extraction rules
+and Liberty files, and ``[frozen]`` against route-6's final database on
+outline, pins, pin order, ports, logic and placement)::
+
+   SIGNOFF PASS fulmar_shard_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +1.5 ps at SS and hold +8.1 ps at FF, no pin over a limit, drc and
+lvs clean, and IR drop 0.39% (estimate, as at sign-off). Its ``frozen``
+figures: 32 cells resized, 2 added, 0 removed, 0 moved, and 169 nets routed
+again, where the stage itself routed 4: the router also reworked
+neighbouring wires. The wire capacitance it extracted is 60.36 pF against
+53.91 pF at route-6 (+12.0%), and the views of the ECO build give the
+registers' mean clock latency at SS as 252.3 ps (246.1 ps at route-6). The run
+wrote the ECO build's first figures to ``runs/signoff.csv`` (``--record``),
+so its check ``record`` was not applicable.
+
+The setup margin of +1.5 ps is thinner than the signed-off build's +9.3 ps.
+The stage repairs with the flow's 5 ps setup margin, but it ends its rounds
+as soon as setup and hold are at least 0 on its extraction, so it keeps no
+margin of its own; that is open.
+
 Not yet checked
 ---------------
 
-Sign-off has not been run with the updated kit, so its reading of the copy's
-rules and Liberty files through ``[[corner]]`` is not yet seen in a run. The
-flow's ``unset_dont_use`` on the SLVT cells for repair was seen to leave the
-Liberty ban of the copied files in place (the ``dont_use`` property stays set),
-but whether ``repair_timing`` keeps off those cells is not yet seen. The ECO
-stages should therefore apply ``dont_use.txt`` again after each such call.
+- The top's ECO stage, its sign-off configuration and flat timing on the ECO
+  build.
+- The project's own scripts (scan shift simulation, four-state runs, flat
+  timing) on the partition's ECO netlist.
+- The partition's ECO was run from scratch folders with the committed
+  scripts (database, GDS and views), not yet by ``make`` into ``build/``.

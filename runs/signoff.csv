@@ -34,3 +34,20 @@ fulmar_shard,setup_slack_ns,0.009316
 fulmar_shard,synth_cells,22565
 fulmar_shard,timed_endpoints,25826
 fulmar_shard,wire_length_um,305183
+fulmar_shard_eco,bench_insert_commit_cycles,269
+fulmar_shard_eco,bench_lookup_latency_cycles,12
+fulmar_shard_eco,bench_lookups_per_cycle,3.999
+fulmar_shard_eco,bench_traffic_end_ns,128689
+fulmar_shard_eco,bench_traffic_start_ns,125860
+fulmar_shard_eco,cell_area_um2,4017.02
+fulmar_shard_eco,core_area_um2,17706.8
+fulmar_shard_eco,die_area_um2,17995.8
+fulmar_shard_eco,excepted_endpoints,0
+fulmar_shard_eco,exceptions,1
+fulmar_shard_eco,hold_slack_ns,0.008119
+fulmar_shard_eco,period_ns,0.943
+fulmar_shard_eco,power_mw,33.2352
+fulmar_shard_eco,setup_slack_ns,0.001516
+fulmar_shard_eco,synth_cells,22565
+fulmar_shard_eco,timed_endpoints,25826
+fulmar_shard_eco,wire_length_um,305125

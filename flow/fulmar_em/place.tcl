@@ -268,11 +268,31 @@ dict for {net pins} $slow_nets {
 estimate_parasitics -placement
 set left [slow_partition_pins $pin_limits]
 puts "partition input pins over 80% of their slew limit: [llength [concat {*}[dict values $slow_nets]]] on [dict size $slow_nets] nets, whose drivers took a stronger buffer; [llength [concat {*}[dict values $left]]] left"
+# The buffer stands 3 um off the partition's edge. With each buffer right at
+# its pin, and in a scratch build with no buffers, global routing's first
+# repair round stopped on the router's own count errors ([ERROR GRT-0229]
+# and GRT-0228, a usage read as 65535 and 65534) on gcell edges near the west
+# copies' east edge; in a scratch build with the buffers 3 um off the edge
+# the rounds went on.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_buffer_offset [expr {3 * $dbu}]
+# a point moved off a box's nearest edge, outward
+proc outward {box x y distance} {
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  switch $edge {
+    0 { return [list [expr {$x - $distance}] $y] }
+    1 { return [list [expr {$x + $distance}] $y] }
+    2 { return [list $x [expr {$y - $distance}]] }
+    3 { return [list $x [expr {$y + $distance}]] }
+  }
+}
 set pin_buffers 0
 dict for {net pins} $left {
   foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lassign [outward [[$iterm getInst] getBBox] $x $y $pin_buffer_offset] x y
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name partition_pin_buffer_$pin_buffers -net_name partition_pin_net_$pin_buffers

@@ -1,0 +1,566 @@
+# Late kit update on the signed-off partition database
+# usage: FLOW_LEVEL=fulmar_shard FLOW_INPUT=build/fulmar_shard/final.odb FLOW_OUTPUT=build/eco/fulmar_shard/final.odb \
+#   FLOW_REPORTS=build/eco/fulmar_shard/reports KIT_UPDATE=build/kit_update openroad -threads 3 -exit eco/fulmar_shard_eco.tcl
+foreach name {FLOW_HOME FLOW_LEVEL FLOW_INPUT FLOW_OUTPUT FLOW_REPORTS KIT_UPDATE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+set kit $::env(KIT_UPDATE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(FLOW_REPORTS)
+set base [file rootname $::env(FLOW_OUTPUT)]
+file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
+foreach file [list $::env(FLOW_INPUT) $kit/dont_use.txt $kit/setRC.tcl $kit/rcx_patterns.rules] {
+  if {![file readable $file]} {
+    error "eco: missing input $file"
+  }
+}
+
+# updated libraries at the slow and fast corners
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+        OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+
+  # The memories are not part of the update, and their typical view serves both corners.
+  foreach name {fakeram_256x128.lib fakeram7_256x32.lib} {
+    read_liberty -corner $corner $platform/lib/NLDM/$name
+  }
+}
+
+# database, settings and constraints
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+source $kit/setRC.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_wire_rc -clock -layer $clock_rc_layer
+set_wire_rc -signal -layer $signal_rc_layer
+set ::clock_tree_built 1
+read_sdc constraints/$::env(FLOW_LEVEL).func.sdc
+foreach clock [all_clocks] {
+  set_input_delay -min 0 {*}[at_mean_arrival [get_name $clock]] -add_delay [get_ports scan_en]
+}
+if {![grt::have_routes]} {
+  error "eco: no global routes in $::env(FLOW_INPUT)"
+}
+
+# dont_use: the flow's own list and the update's banned masters
+# The Liberty copies mark the banned masters dont_use, but the set is
+# applied again after every unset_dont_use, so no repair can pick one.
+set banned {}
+set file [open $kit/dont_use.txt]
+foreach line [split [read $file] \n] {
+  set name [string trim $line]
+  if {$name ne ""} {
+    lappend banned $name
+  }
+}
+close $file
+if {[llength $banned] == 0} {
+  error "eco: $kit/dont_use.txt lists no master"
+}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+proc restrict {} {
+  set_dont_use [get_lib_cells $::flow_dont_use]
+  set_dont_use [get_lib_cells $::banned]
+}
+proc allowed {name} {
+  if {$name in $::banned} {
+    return 0
+  }
+  foreach pattern $::flow_dont_use {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+restrict
+
+# every instance's master, place and orientation as signed off, fillers aside
+set start {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+
+# Banned instances go to the smallest allowed cell of the same family, the
+# same ports and the same timing arcs, at no less drive, in the same Vt
+# where that is allowed and in LVT otherwise. A one-third drive becomes a
+# full one.
+proc drive_strength {drive} {
+  return [expr {[string index $drive 0] eq "p" ? "0.[string range [string trimright $drive f] 1 end]" : [string trimright $drive f]}]
+}
+proc replacement {master} {
+  if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master all family drive vt]} {
+    return ""
+  }
+  set banned_cell [lindex [get_lib_cells $master] 0]
+  set best ""
+  set best_rank ""
+  foreach cell [get_lib_cells -quiet ${family}x*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(p?\[0-9\]+f?)_ASAP7_75t_(R|L|SL)\$" $name all size flavour] || ![allowed $name]} continue
+    if {![sta::equiv_cell_ports $banned_cell $cell] || ![sta::equiv_cell_timing_arcs $banned_cell $cell]} continue
+    set weaker [expr {[drive_strength $size] < [drive_strength $drive]}]
+    set other_vt [expr {$flavour eq $vt ? 0 : ($flavour eq "L" ? 1 : 2)}]
+    set rank [expr {$weaker * 1e6 + $other_vt * 1e3 + [get_property $cell area]}]
+    if {$best eq "" || $rank < $best_rank} {
+      set best $name
+      set best_rank $rank
+    }
+  }
+  return $best
+}
+proc banned_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::banned} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+set banned_before [banned_instances]
+set swaps {}
+set relayout {}
+foreach name $banned_before {
+  set inst [get_cells $name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  set target [replacement $master]
+  if {$target eq ""} {
+    error "eco: no allowed master of the same function for $name ($master)"
+  }
+  replace_cell $inst [lindex [get_lib_cells $target] 0]
+  dict incr swaps "$master -> $target"
+
+  # A swap to another drive changes the cell's width and pins, so the
+  # first round legalizes it and routes its nets again. A Vt flavour keeps both.
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $target {}]} {
+    lappend relayout $name
+  }
+}
+set banned_after [banned_instances]
+set line "banned instances: [llength $banned_before] before the swap, [llength $banned_after] after, of [llength $banned] banned masters"
+puts $line
+set summary [list $line]
+dict for {swap count} $swaps {
+  puts "  $count x $swap"
+  lappend summary "  $count x $swap"
+}
+if {[llength $banned_after]} {
+  error "eco: banned instances remain: [lrange $banned_after 0 9]"
+}
+
+# Extraction runs in a session of its own, since extracting in this one
+# drops the router's patches. Both corners read the one rules file.
+proc extracted {database label} {
+  set spef $::env(FLOW_REPORTS)/eco_$label.spef
+  set script $::env(FLOW_REPORTS)/eco_extract_$label.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::kit/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  file delete $spef
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script > $::env(FLOW_REPORTS)/eco_extract_$label.log 2>@1
+  if {![file exists $spef]} {
+    error "eco: extraction of $database wrote no parasitics; see $::env(FLOW_REPORTS)/eco_extract_$label.log"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+
+# Setup is judged with scan_en held at 0, as in the functional mode, and
+# hold with it free, so the shift paths count too.
+proc figures {label} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    dict set figures setup_$corner [sta::worst_slack -max -scene $corner]
+    dict set figures tns_$corner [sta::total_negative_slack -max -scene $corner]
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    dict set figures hold_$corner [sta::worst_slack -min -scene $corner]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  set line [format "%s: setup %.1f ps (TNS %.1f) at SS, %.1f ps at FF; hold %.1f ps at SS, %.1f ps at FF; %d slew and %d capacitance violations" \
+    $label [dict get $figures setup_slow] [dict get $figures tns_slow] [dict get $figures setup_fast] \
+    [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures slew] [dict get $figures capacitance]]
+  puts $line
+  lappend ::summary $line
+  return $figures
+}
+proc write_reports {label} {
+  set reports $::env(FLOW_REPORTS)
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 -fields {slew cap} > $reports/eco_setup_${corner}_$label.rpt
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/eco_hold_${corner}_$label.rpt
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_$label.rpt
+}
+proc met {figures} {
+  foreach key {setup_slow setup_fast hold_slow hold_fast} {
+    if {[dict get $figures $key] < 0} {
+      return 0
+    }
+  }
+  return [expr {[dict get $figures slew] == 0 && [dict get $figures capacitance] == 0}]
+}
+
+# signed-off routing on the raised capacitance
+extracted $::env(FLOW_INPUT) signed_off
+set before [figures "signed off, raised capacitance"]
+write_reports before
+
+# Slew and capacitance repair works on the extracted nets, since the
+# resizer's repair_design judges them by its own estimate. Each driver of a
+# net over a limit is sized up in its own family, or to a faster Vt, until
+# the net has eco_margin percent to spare; where no size does, a BUFx12f
+# goes in beside the driver and takes the wire.
+set eco_margin 10
+set eco_rounds 3
+proc net_ok {net margin} {
+  # worst slew and capacitance on the net, each against its limit less the margin
+  sta::with_output_to_variable report [list report_check_types -max_slew -max_capacitance -verbose -net $net]
+  foreach check {slew capacitance} {
+    if {[regexp -line "^max $check\\s+(\\S+)\\s*\$" $report -> limit] && [regexp -line "^$check\\s+(\\S+)\\s*\$" $report -> value]} {
+      if {$value > $limit * (1 - $margin / 100.0)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc over_limit {} {
+  # drivers of the nets over the slew or capacitance limit
+  set drivers {}
+  sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all pin]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+    }
+  }
+  return $drivers
+}
+proc stronger_cells {master} {
+  # the same function at a larger drive or a faster Vt, smallest first
+  if {[string match DFFHQ* $master] || ![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$} $master all family drive fraction fast mvt]} {
+    return {}
+  }
+  set cells {}
+  foreach vt {R L} {
+    foreach cell [get_lib_cells -quiet ${family}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {$name eq $master || [dict exists $cells $name] || ![allowed $name]} continue
+      if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_$vt\$" $name all size]} continue
+      if {$size < $drive || ($size == $drive && ($vt eq "R" || $mvt ne "R"))} continue
+      dict set cells $name [expr {$size * 10 + ($vt eq "L")}]
+    }
+  }
+  return [dict keys [lsort -integer -index 1 -stride 2 $cells]]
+}
+proc faster_flavours {master} {
+  # the same cell in a faster Vt, nearest first
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master all base vt]} {
+    return {}
+  }
+  set flavours {}
+  foreach flavour [dict get {R {L SL} L {SL} SL {}} $vt] {
+    if {[llength [get_lib_cells -quiet ${base}_ASAP7_75t_$flavour]] && "${base}_ASAP7_75t_$flavour" ni $::banned} {
+      lappend flavours ${base}_ASAP7_75t_$flavour
+    }
+  }
+  return $flavours
+}
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+proc unrouted_nets {what} {
+  # signal and clock nets of two or more pins without a wire, or with "guides", without guides too
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {$what eq "guides" && [llength [$net getGuides]]} continue
+    lappend missing [$net getName]
+  }
+  return $missing
+}
+
+# Vt swaps on the routed wires
+# The kit's Vt flavours of a cell share one layout but for the implants, so
+# a swap keeps every wire. Drivers of nets over a limit take the next faster
+# flavour while that helps, then setup repair swaps Vt alone. What remains
+# goes to the rounds below.
+set vt_start [placement_snapshot]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $banned]
+set vt_drivers 0
+dict for {inst_name net_name} [over_limit] {
+  set inst [get_cells $inst_name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  foreach flavour [faster_flavours $master] {
+    if {[net_ok [get_nets $net_name] 0]} break
+    replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+  }
+  if {[get_name [get_lib_cells -of_objects $inst]] ne $master} {
+    incr vt_drivers
+  }
+}
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100
+restrict
+set vt_swapped 0
+dict for {name record} [placement_snapshot] {
+  if {![dict exists $vt_start $name]} {
+    error "eco: the Vt swaps added $name"
+  }
+  lassign [dict get $vt_start $name] master location orient
+  set now [lindex $record 0]
+  if {$now eq $master} continue
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] || [lrange $record 1 2] ne [list $location $orient]} {
+    error "eco: the Vt swaps changed $name from $master to $now"
+  }
+  incr vt_swapped
+}
+set line "Vt swaps on the routed wires: $vt_swapped instances, $vt_drivers of them drivers of nets over a limit"
+puts $line
+lappend summary $line
+
+# After a swap the timer estimates the swapped cells' nets. A flop swapped
+# to SLVT on a short scan link missed hold that only the extraction showed,
+# so the swaps are judged on a new one.
+write_db $reports/eco_vt.odb
+extracted $reports/eco_vt.odb vt
+set now [figures "after the Vt swaps, extracted"]
+
+# Rounds of sizing, buffering and routing, each judged on a new extraction,
+# until setup, hold, slew and capacitance hold or the rounds run out. The
+# steps follow the flow's own repair stage (flow/common/eco.tcl), which stays
+# as it is with the signed-off build, so they are written out here for the
+# updated kit.
+set routed_again {}
+set router_violations 0
+set rounds 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[met $now] && [llength $relayout] == 0} break
+  incr rounds
+
+  # The global router follows every change from here on, the slew
+  # buffers' new nets too.
+  global_route -start_incremental
+  set round_start [placement_snapshot]
+  foreach name $relayout {
+    dict set round_start $name [dict get $start $name]
+  }
+  set relayout {}
+
+  # slew and capacitance
+  set drivers [over_limit]
+  set resized 0
+  set buffered 0
+  dict for {inst_name net_name} $drivers {
+    set inst [get_cells $inst_name]
+    set net [get_nets $net_name]
+    if {[net_ok $net $eco_margin]} continue
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set fixed 0
+    foreach candidate [stronger_cells $master] {
+      replace_cell $inst [lindex [get_lib_cells $candidate] 0]
+      if {[net_ok $net $eco_margin]} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr resized
+      continue
+    }
+
+    # The resizer's insert_buffer crashes on this flat netlist, so the
+    # buffer goes in by the database, which the timer follows.
+    replace_cell $inst [lindex [get_lib_cells $master] 0]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set db_net [sta::sta_to_db_net $net]
+    set driver [lindex [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_buffer_${round}_$buffered]
+    set wire [odb::dbNet_create $block eco_net_${round}_$buffered]
+    $driver disconnect
+    $driver connect $wire
+    [$buffer findITerm A] connect $wire
+    [$buffer findITerm Y] connect $db_net
+    set box [$db_inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  set line "round $round: [dict size $drivers] drivers of nets over a limit, $resized sized up, $buffered given a buffer"
+  puts $line
+  lappend summary $line
+
+  # setup with SLVT allowed, then hold with scan_en free
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $banned]
+  # No buffer is removed, so every signed-off instance stays.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  restrict
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Only new and resized cells move: the rest are locked while legalizing.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_start $name] || [lindex [dict get $round_start $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # the wires of every net on a new, resized or moved instance go
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_start $name] && [dict get $round_start $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed_again $name 1
+  }
+  set line "round $round: $changed instances new, resized or moved, [llength $locked] held in place; [dict size $nets] nets routed again"
+  puts $line
+  lappend summary $line
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  global_connect
+  set unguided [unrouted_nets guides]
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets have neither guides nor wires: [lrange $unguided 0 9]"
+  }
+
+  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  set router_violations [detailed_route_num_drvs]
+  set line "round $round, detailed route: $router_violations violations"
+  puts $line
+  lappend summary $line
+  if {$router_violations > 0} {
+    write_db $reports/eco_round${round}_failed.odb
+    error "eco: detailed route left $router_violations violations; see $reports/eco_drc_$round.rpt"
+  }
+  set open [unrouted_nets wires]
+  if {[llength $open]} {
+    error "eco: [llength $open] nets with two or more pins have no wire: [lrange $open 0 9]"
+  }
+
+  # the new routing judged on its own extraction
+  write_db $reports/eco_round$round.odb
+  extracted $reports/eco_round$round.odb round$round
+  set now [figures "round $round, extracted"]
+}
+
+# fillers of every Vt flavour, each beside its own implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $::env(FLOW_OUTPUT)
+write_def $base.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $base.v
+
+# the ECO database on its own extraction
+file copy -force [extracted $::env(FLOW_OUTPUT) final] $base.spef
+set after [figures "ECO, extracted"]
+write_reports after
+
+# changes against the signed-off database
+set resized 0
+set added 0
+set moved 0
+set removed 0
+set final [placement_snapshot]
+dict for {name record} $final {
+  lassign $record master location orient
+  if {[string match FILLER* $master]} continue
+  if {![dict exists $start $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start $name] start_master start_location start_orient
+  if {$master ne $start_master} {
+    incr resized
+  }
+  if {$location ne $start_location || $orient ne $start_orient} {
+    incr moved
+  }
+}
+foreach name [dict keys $start] {
+  if {![dict exists $final $name]} {
+    incr removed
+  }
+}
+set line "against the signed-off database: $resized cells resized, $added added, $removed removed, $moved moved; [dict size $routed_again] nets routed again in $rounds rounds; [llength [banned_instances]] banned instances"
+puts $line
+lappend summary $line
+
+# before and after
+set rows [list \
+  "setup at SS (ps)" setup_slow %.1f \
+  "setup TNS at SS (ps)" tns_slow %.1f \
+  "setup at FF (ps)" setup_fast %.1f \
+  "hold at SS, scan_en free (ps)" hold_slow %.1f \
+  "hold at FF, scan_en free (ps)" hold_fast %.1f \
+  "slew violations" slew %d \
+  "capacitance violations" capacitance %d]
+lappend summary "" [format "| %-30s | %12s | %12s |" figure "signed off" ECO]
+foreach {title key form} $rows {
+  lappend summary [format "| %-30s | %12s | %12s |" $title [format $form [dict get $before $key]] [format $form [dict get $after $key]]]
+}
+lappend summary [format "| %-30s | %12d | %12d |" "banned instances" [llength $banned_before] [llength [banned_instances]]]
+lappend summary [format "| %-30s | %12s | %12d |" "router violations" - $router_violations]
+set file [open $reports/eco_summary.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join [lrange $summary end-9 end] \n]

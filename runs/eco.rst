@@ -1,0 +1,32 @@
+===========
+ECO runs
+===========
+
+Runs of the late kit update's ECO. The updated kit and its figures are in
+the document "Kit-update ECO record".
+
+shard-eco-1
+===========
+
+``eco/fulmar_shard_eco.tcl`` at 3 threads on the final database of run
+route-6, with the updated kit of ``eco/make_kit.tcl``; GDS and views by the
+rules of ``mk/eco.mk``. The build lay in a scratch folder, and its sign-off
+was run on it with ``-D build=FOLDER``::
+
+   signoff run signoff/fulmar_shard_eco.toml -j 4 --record -D build=FOLDER --out OUT
+   SIGNOFF PASS fulmar_shard_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The stage's own summary (its extraction with the updated rules)::
+
+   banned instances: 0 before the swap, 0 after, of 100 banned masters
+   signed off, raised capacitance: setup -33.8 ps (TNS -184.6) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 82 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 32 instances, 26 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 5.7 ps (TNS 0.0) at SS, 213.4 ps at FF; hold 2.9 ps at SS, -3.5 ps at FF; 0 slew and 0 capacitance violations
+   round 1: 2 instances new, resized or moved, 27419 held in place; 4 nets routed again
+   round 1, detailed route: 0 violations
+   ECO, extracted: setup 1.5 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.5 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+
+Sign-off's figures: setup +1.5 ps at SS, hold +8.1 ps at FF, 4,017.0 um2 of
+cells, 305,125 um of wire, 33.24 mW (estimate); ``frozen``: 0 changes of
+outline, pins, pin order, ports, logic and placement, 32 cells resized, 2
+added, 0 removed, 0 moved, 169 nets routed again.
