@@ -809,3 +809,37 @@ Global route did not finish in three tries:
 The sixth run's global route passed four rounds with none of these
 changes. The three tries share the new cells beside the partitions'
 central-column edges; two scratch builds test that (next section).
+
+Scratch builds from the seventh run's floorplan
+-----------------------------------------------
+
+Two builds from the seventh run's ``4_pdn.odb`` to global route, in scratch
+folders, 4 threads a stage, with the stage scripts of commit 2317d7b but for
+placement's partition pin buffers and with global routing keeping the
+tree's non-default rules:
+
+- D, no pin buffers (the 56 pins left over 80% of their limit after the
+  drivers' sizing): the first repair round stopped inside setup repair on
+  ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+  (292, 422) usage=65534 limit=3300``, the same count error as the
+  seventh run's second try, near the same column of gcells;
+- C, each buffer 3 um off the partition's edge: all four repair rounds
+  passed, ending at setup +7.9 ps (TNS 0), hold +10.0 ps with ``scan_en``
+  free and no slew pin on the global route's estimate (sixth run: -43.5 ps,
+  64 slew pins); the initial route needed 29 extra iterations, as in the
+  seventh run; SLVT 0.0% of 35,925 cells.
+
+The round-by-round figures of C::
+
+   global route: setup -82.3 ps, hold -8.4 ps
+   global route, repair round 1: setup -1.9 ps (TNS -2.6), hold -0.3 ps with scan_en free, 0 slew violations
+   global route, repair round 2: setup 4.3 ps (TNS 0.0), hold 3.9 ps with scan_en free, 0 slew violations
+   global route, repair round 3: setup 4.4 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew violations
+   global route, repair round 4: setup 7.9 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew violations
+
+Placement now puts the buffers 3 um off the edge (commit 54d6eb2). Why the
+router's counts go below zero was not found. Both errors came on gcell
+edges near the west copies' east edge, where the partitions' rebuild pins
+stand, and the build whose buffers stood off that edge passed; whether the
+repaired nets there ended on partition pins was not traced. C was not
+routed in detail.

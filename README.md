@@ -27,8 +27,8 @@ partition's own layout, M4 to M7 wiring light grey.*
 Neither the partition's nor the top's figures below come from a build of
 this commit. This commit changes the build's stamps (each stage now hashes
 the previous stage's database itself, and every stage's thread count is
-pinned), so its first `make` rebuilds both levels from placement of the
-partition on; no build with these stamps has run yet.
+pinned), so its first `make` rebuilds both levels from the partition's
+floorplan on; no build with these stamps has run yet.
 
 - The partition is **SIGNOFF PASS** on its run route-6 (commit a4a7564),
   and its `signoff run` was made again on the same database at the current
@@ -43,7 +43,10 @@ partition on; no build with these stamps has run yet.
   of the sixth run" and "Seventh run"), but the build with them,
   top-route-7, stopped at global routing: in three tries the first repair
   round's incremental routing ended with overflow, with a global-router
-  count error, and then did not finish.
+  count error, and then did not finish. A scratch build with the partition
+  pin buffers 3 um off the copies' edges, as placement now puts them, passed
+  all four global-route repair rounds at setup +7.9 ps, hold +10.0 ps and no
+  slew pin (estimate); it was not routed in detail.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
@@ -65,7 +68,14 @@ Closed:
 - the late kit update as a script (`make kit-update`) and the count of
   banned instances (0 at both signed-off levels);
 - hand-off views by make (`make handoff`, `doc/integration.rst`), tried on
-  the partition's route-6 and the top's top-route-5 databases.
+  the partition's route-6 and the top's top-route-5 databases;
+- the partition's kit-update ECO (`eco/fulmar_shard_eco.tcl`,
+  `make kit-eco-fulmar_shard`): on route-6's database, run shard-eco-1 gives
+  `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
+  extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
+  2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
+  `runs/eco.rst`); it was built in a scratch folder with the committed
+  scripts.
 
 Open:
 - the top's sign-off, with the three misses above;
@@ -76,9 +86,9 @@ Open:
 - the top's repair stage still works by Vt swaps alone: sizing, buffering
   and routing again on the routed top stopped on DRT-1231 in earlier runs,
   and the kit-update ECO needs it;
-- the kit-update ECO stages of both levels and their sign-off
-  configurations, the hand-off views of the ECO build, one clean
-  `make signoff` from a fresh checkout, and release 1.0.
+- the top's kit-update ECO stage and configuration, the partition ECO's
+  thin setup margin (+1.5 ps), the hand-off views of the ECO build, one
+  clean `make signoff` from a fresh checkout, and release 1.0.
 
 ## Targets and results
 
@@ -109,7 +119,7 @@ last signed-off run top-route-5, unless a cell names top-route-6.
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
 | Four-state reset, gate level | no control output unknown | pass (route-6) | pass (top-route-6) | tb/four_state/run_gates.sh |
 | Flat timing across the hierarchy | slack at least 0 | | fails on top-route-6: setup -7.1 ps (SS) into the partitions, -0.5 ps on the top's own output path; hold met at every corner | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | scripts only | scripts only | |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1): setup +1.5 ps, hold +8.1 ps, 0 banned | not started | sign-off with the updated kit |
 
 ## Building and testing
 
