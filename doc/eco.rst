@@ -300,6 +300,11 @@ registers' mean clock latency at SS as 252.3 ps (246.1 ps at route-6). The run
 wrote the ECO build's first figures to ``runs/signoff.csv`` (``--record``),
 so its check ``record`` was not applicable.
 
+On the ECO database and netlist the project's own scripts pass: the scan
+shift simulation (``PASS: every scan flop shifted once, 4809 in 2 chains``,
+with the chain order of route-6's stitch stage) and the gate-level
+four-state run in plain Icarus (``FOUR-STATE PASS``).
+
 The setup margin of +1.5 ps is thinner than the signed-off build's +9.3 ps.
 The stage repairs with the flow's 5 ps setup margin, but it ends its rounds
 as soon as setup and hold are at least 0 on its extraction, so it keeps no
@@ -310,7 +315,6 @@ Not yet checked
 
 - The top's ECO stage, its sign-off configuration and flat timing on the ECO
   build.
-- The project's own scripts (scan shift simulation, four-state runs, flat
-  timing) on the partition's ECO netlist.
+- Flat timing on the partition's ECO build (it needs the top's ECO build).
 - The partition's ECO was run from scratch folders with the committed
   scripts (database, GDS and views), not yet by ``make`` into ``build/``.

@@ -30,3 +30,8 @@ Sign-off's figures: setup +1.5 ps at SS, hold +8.1 ps at FF, 4,017.0 um2 of
 cells, 305,125 um of wire, 33.24 mW (estimate); ``frozen``: 0 changes of
 outline, pins, pin order, ports, logic and placement, 32 cells resized, 2
 added, 0 removed, 0 moved, 169 nets routed again.
+
+On the same build, ``scripts/scan_shift_sim.sh fulmar_shard`` with
+``SHARD_DB`` set to the ECO database (``PASS: every scan flop shifted once,
+4809 in 2 chains``) and ``tb/four_state/run_gates.sh fulmar_shard`` with
+``SHARD_NETLIST`` set to its netlist (``FOUR-STATE PASS``).
