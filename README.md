@@ -86,6 +86,9 @@ Open:
 - the top's repair stage still works by Vt swaps alone: sizing, buffering
   and routing again on the routed top stopped on DRT-1231 in earlier runs,
   and the kit-update ECO needs it;
+- in the hand-off views, the constraint files need the sign-off command's
+  `sdc.tcl` (for `at_mean_arrival`), and the top's abstract has M9 supply
+  pins up to 9 nm beyond its outline (`doc/integration.rst`);
 - the top's kit-update ECO stage and configuration, the partition ECO's
   thin setup margin (+1.5 ps), the hand-off views of the ECO build, one
   clean `make signoff` from a fresh checkout, and release 1.0.
