@@ -74,8 +74,8 @@ Closed:
   `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
   extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
   2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
-  `runs/eco.rst`); it was built in a scratch folder with the committed
-  scripts.
+  `runs/eco.rst`); it was built in a scratch folder with the scripts of
+  commit 54d6eb2.
 
 Open:
 - the top's sign-off, with the three misses above;
