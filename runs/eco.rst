@@ -35,3 +35,11 @@ On the same build, ``scripts/scan_shift_sim.sh fulmar_shard`` with
 ``SHARD_DB`` set to the ECO database (``PASS: every scan flop shifted once,
 4809 in 2 chains``) and ``tb/four_state/run_gates.sh fulmar_shard`` with
 ``SHARD_NETLIST`` set to its netlist (``FOUR-STATE PASS``).
+
+Hand-off views of shard-eco-1, written by ``make handoff-fulmar_shard
+HANDOFF_BUILD=FOLDER HANDOFF_KIT=build/kit_update HANDOFF_OUT=OUT
+HANDOFF_THREADS=4`` (2 minutes 29 seconds, one session a corner, with the
+updated kit's Liberty and extraction rules)::
+
+   check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
+   check_handoff: PASS
