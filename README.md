@@ -75,7 +75,8 @@ Closed:
   extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
   2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
   `runs/eco.rst`); it was built in a scratch folder with the scripts of
-  commit 54d6eb2.
+  commit 54d6eb2; its hand-off views by `make handoff-fulmar_shard` with
+  the updated kit pass their self-check.
 
 Open:
 - the top's sign-off, with the three misses above;
@@ -90,7 +91,7 @@ Open:
   `sdc.tcl` (for `at_mean_arrival`), and the top's abstract has M9 supply
   pins up to 9 nm beyond its outline (`doc/integration.rst`);
 - the top's kit-update ECO stage and configuration, the partition ECO's
-  thin setup margin (+1.5 ps), the hand-off views of the ECO build, one
+  thin setup margin (+1.5 ps), the hand-off views of the top's ECO build, one
   clean `make signoff` from a fresh checkout, and release 1.0.
 
 ## Targets and results
