@@ -260,10 +260,11 @@ signoff-$(1): final-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-signoff: final-fulmar_shard final-fulmar_em
+# The partition's sign-off runs while the top is built on its views (two
+# jobs); the own checks follow, since flat timing reads both runs' parasitics.
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-fulmar_shard || status=1; \
-	$(MAKE) --no-print-directory signoff-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-fulmar_shard signoff-fulmar_em || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
