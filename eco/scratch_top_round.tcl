@@ -1,6 +1,6 @@
 # Scratch round of upsizing and buffering on the routed top, routed again with every untouched wire kept
 # usage: FLOW_LEVEL=fulmar_em FLOW_INPUT=COPY/11_eco.odb FLOW_OUTPUT=DIR [ROUND_VIEWS=DIR] \
-#   [ROUND_UPSIZE=250] [ROUND_BUFFERS=40] [ROUND_ROUTER=stepped|stock] \
+#   [ROUND_UPSIZE=250] [ROUND_BUFFERS=40] [ROUND_ROUTER=held|stepped|stock] \
 #   openroad -no_init -no_splash -threads 3 -exit eco/scratch_top_round.tcl
 # Run from the repository root on a scratch copy of the top's routed database.
 proc env_or {name default} {
@@ -13,7 +13,7 @@ set out $::env(FLOW_OUTPUT)
 file mkdir $out
 set upsize_count [env_or ROUND_UPSIZE 250]
 set buffer_count [env_or ROUND_BUFFERS 40]
-set router [env_or ROUND_ROUTER stepped]
+set router [env_or ROUND_ROUTER held]
 set start [clock seconds]
 
 source flow/common/open.tcl
@@ -417,7 +417,34 @@ proc stepped_route {forbidden drc_report} {
 }
 
 set route_start [clock seconds]
-if {$router eq "stepped"} {
+if {$router eq "held"} {
+  # Every net that the round did not change is held FIXED, so the router
+  # routes around it and never takes up its pins or its wire ends again.
+  source eco/keep_wires.tcl
+  set latent [latent_wire_ends]
+  foreach hit $latent {
+    puts "round: latent wire end [lrange $hit 0 4], windows [lindex $hit 5], held"
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $nets [$net getName]]} {
+      lappend held $net
+    }
+  }
+  puts "round: [wires_retype $held FIXED] untouched nets held FIXED in [expr {[clock seconds] - $route_start}] s"
+  lappend summary "[llength $latent] latent wire ends on pins of held nets; [llength $held] nets held FIXED"
+  set failed [catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1} message]
+  if {!$failed} {
+    set released 0
+    foreach net $held {
+      if {[$net getWire] ne "NULL"} {
+        wire_retype $net ROUTED
+        incr released
+      }
+    }
+    puts "round: $released held nets ROUTED again"
+  }
+} elseif {$router eq "stepped"} {
   set forbidden {}
   set latent [latent_wire_ends]
   foreach hit $latent {
