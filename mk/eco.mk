@@ -1,13 +1,14 @@
-# Late kit update of the partition: its signed-off database repaired on the
-# updated kit, with the GDS and the views of the result. Included at the end
-# of the Makefile, whose kit files, layouts and functions it uses.
+# Late kit update of both levels: each signed-off database repaired on the
+# updated kit, with the GDS and the views of the result, the partition
+# first, since the top is repaired on the partition's ECO views. Included at
+# the end of the Makefile, whose kit files, layouts and functions it uses.
 
 ECO_SHARD := $(BUILD)/eco/fulmar_shard
 ECO_SHARD_START := $(BUILD)/fulmar_shard
 ECO_THREADS := 3
 
 # The router's result follows the thread count, so the count is stamped too.
-ECO_SHARD_INPUTS := $(ECO_SHARD_START)/final.odb eco/fulmar_shard_eco.tcl flow/fulmar_shard/settings.tcl \
+ECO_SHARD_INPUTS := $(ECO_SHARD_START)/final.odb eco/kit_eco.tcl eco/keep_wires.tcl flow/fulmar_shard/settings.tcl \
   $(call flow_sdc,fulmar_shard) $(KIT_FILES)
 
 $(ECO_SHARD)/eco.md5: $(ECO_SHARD_INPUTS) FORCE
@@ -16,7 +17,7 @@ $(ECO_SHARD)/eco.md5: $(ECO_SHARD_INPUTS) FORCE
 $(ECO_SHARD)/final.odb: $(ECO_SHARD)/eco.md5
 	mkdir -p $(ECO_SHARD)/logs $(ECO_SHARD)/reports
 	FLOW_LEVEL=fulmar_shard FLOW_INPUT=$(ECO_SHARD_START)/final.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(ECO_SHARD)/reports \
-	  KIT_UPDATE=$(KIT_UPDATE) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/fulmar_shard_eco.tcl \
+	  KIT_UPDATE=$(KIT_UPDATE) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/kit_eco.tcl \
 	  > $(ECO_SHARD)/logs/eco.log 2>&1 || { tail -20 $(ECO_SHARD)/logs/eco.log; exit 1; }
 
 # the ECO script writes these beside its database
@@ -27,15 +28,19 @@ $(ECO_SHARD)/synth.v: $(ECO_SHARD_START)/synth.v
 	mkdir -p $(ECO_SHARD)
 	cp $< $@
 
-# GDS, merged as the level's own final GDS is
-$(ECO_SHARD)/final.gds: $(ECO_SHARD)/final.odb | $(ECO_SHARD)/final.def
+# GDS, merged as each level's own final GDS is: $(call eco_gds,LEVEL,FOLDER,LEFS,GDS)
+define eco_gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_SHARD)/klayout.lyt --lef-files $(LEFS_common) --reference-dir $(ECO_SHARD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fulmar_shard -rd in_def=$(ECO_SHARD)/final.def \
-	  -rd in_files="$(GDS_common)" -rd seal_file="" -rd out_file=$(ECO_SHARD)/final_part.gds \
-	  -rd tech_file=$(ECO_SHARD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_SHARD)/logs/gds.log 2>&1 || { tail -20 $(ECO_SHARD)/logs/gds.log; exit 1; }
-	mv $(ECO_SHARD)/final_part.gds $@
+	  --output $(2)/klayout.lyt --lef-files $(LEFS_common) $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(GDS_common) $(4)" -rd seal_file="" -rd out_file=$(2)/final_part.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; exit 1; }
+	mv $(2)/final_part.gds $(2)/final.gds
+endef
+
+$(ECO_SHARD)/final.gds: $(ECO_SHARD)/final.odb | $(ECO_SHARD)/final.def
+	$(call eco_gds,fulmar_shard,$(ECO_SHARD),,)
 
 # Views for the top, one corner a session, by the level's own views script.
 # That script reads the kit from FLOW_HOME, so it runs on a platform folder
@@ -73,3 +78,56 @@ signoff-eco-fulmar_shard: kit-eco-fulmar_shard
 # banned instances left in the ECO database
 banned-eco-fulmar_shard: $(ECO_SHARD)/final.odb $(KIT_UPDATE)/dont_use.txt
 	BANNED_DB=$< BANNED_LIST=$(KIT_UPDATE)/dont_use.txt openroad -exit -no_init -no_splash eco/count_banned.tcl
+
+# The top, on the partition's ECO views. Its router holds every net that a
+# round does not change, and runs on the top's routing thread count.
+ECO_TOP := $(BUILD)/eco/fulmar_em
+ECO_TOP_START := $(BUILD)/fulmar_em
+ECO_TOP_THREADS := $(THREADS_fulmar_em_eco)
+ECO_TOP_INPUTS := $(ECO_TOP_START)/final.odb eco/kit_eco.tcl eco/keep_wires.tcl flow/fulmar_em/settings.tcl \
+  $(call flow_sdc,fulmar_em) $(KIT_FILES) $(ECO_SHARD)/views/fulmar_shard_slow.lib $(ECO_SHARD)/views/fulmar_shard_fast.lib
+
+$(ECO_TOP)/eco.md5: $(ECO_TOP_INPUTS) FORCE
+	@flow/common/stamp.sh $@ 'threads=$(ECO_TOP_THREADS)' $(ECO_TOP_INPUTS)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.md5
+	mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	FLOW_LEVEL=fulmar_em FLOW_INPUT=$(ECO_TOP_START)/final.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(ECO_TOP)/reports \
+	  KIT_UPDATE=$(KIT_UPDATE) ECO_VIEWS=$(ECO_SHARD)/views ECO_ROUTER=held \
+	  openroad -no_init -no_splash -threads $(ECO_TOP_THREADS) -exit eco/kit_eco.tcl \
+	  > $(ECO_TOP)/logs/eco.log 2>&1 || { tail -20 $(ECO_TOP)/logs/eco.log; exit 1; }
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: | $(ECO_TOP)/final.odb ;
+
+$(ECO_TOP)/synth.v: $(ECO_TOP_START)/synth.v
+	mkdir -p $(ECO_TOP)
+	cp $< $@
+
+# GDS with the partition's ECO layout in each copy
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SHARD)/final.gds | $(ECO_TOP)/final.def $(ECO_SHARD)/views/fulmar_shard.lef
+	$(call eco_gds,fulmar_em,$(ECO_TOP),$(ECO_SHARD)/views/fulmar_shard.lef,$(ECO_SHARD)/final.gds)
+
+.PHONY: kit-eco-fulmar_em signoff-eco-fulmar_em banned-eco-fulmar_em
+kit-eco-fulmar_em: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v
+
+signoff-eco-fulmar_em: kit-eco-fulmar_em
+	signoff run signoff/fulmar_em_eco.toml -j 8
+
+banned-eco-fulmar_em: $(ECO_TOP)/final.odb $(KIT_UPDATE)/dont_use.txt
+	BANNED_DB=$< BANNED_LIST=$(KIT_UPDATE)/dont_use.txt openroad -exit -no_init -no_splash eco/count_banned.tcl
+
+# Flat timing of the ECO build: both levels' ECO netlists and the parasitics
+# of their ECO sign-off runs, on the updated kit's cells
+.PHONY: flat-timing-eco signoff-eco
+flat-timing-eco:
+	FLAT_TOP=$(BUILD)/signoff/fulmar_em_eco FLAT_PARTITION=$(BUILD)/signoff/fulmar_shard_eco \
+	  FLAT_LIBRARIES=$(KIT_UPDATE)/lib/NLDM FLAT_OUTPUT=$(BUILD)/flat_timing_eco bash scripts/flat_timing.sh
+
+# The ECO build's sign-off: the partition's run first, since the top's ECO
+# is repaired on its views; banned instances and flat timing follow.
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-fulmar_shard || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory -k banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco || status=1; \
+	exit $$status

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Flat timing of fulmar_em at every corner and in every mode, against the top's own sign-off figures
 # usage: bash scripts/flat_timing.sh  (from the project's root)
+# the ECO build: FLAT_TOP=build/signoff/fulmar_em_eco FLAT_PARTITION=build/signoff/fulmar_shard_eco \
+#   FLAT_LIBRARIES=build/kit_update/lib/NLDM FLAT_OUTPUT=build/flat_timing_eco bash scripts/flat_timing.sh
 set -euo pipefail
 
 top=${FLAT_TOP:-build/signoff/fulmar_em}
@@ -11,7 +13,7 @@ threads=4
 sessions=2
 session_limit=30m
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+library_dir=${FLAT_LIBRARIES:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 
 # Slow and fast always, typical where the kit has its libraries. A session
 # checks each library file again as it reads it.

@@ -44,8 +44,10 @@ set partition_spef [spef_of $partition_dir fulmar_shard $corner]
 set sdc [need constraints/fulmar_em.$mode.sdc]
 file mkdir $output
 
-# libraries of this corner alone
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# libraries of this corner alone; the ECO build's cells come from the
+# updated kit's copies (FLAT_LIBRARIES), its memories from the installed kit
+set memory_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set library_dir [expr {[info exists ::env(FLAT_LIBRARIES)] ? $::env(FLAT_LIBRARIES) : $memory_dir}]
 suppress_msg 1111 1212
 foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
@@ -55,8 +57,8 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The memories have a typical view only, which serves every corner.
-read_liberty [need $library_dir/fakeram_256x128.lib]
-read_liberty [need $library_dir/fakeram7_256x32.lib]
+read_liberty [need $memory_dir/fakeram_256x128.lib]
+read_liberty [need $memory_dir/fakeram7_256x32.lib]
 
 # netlists: the partition as a module, with no Liberty view of it
 read_verilog $partition_netlist

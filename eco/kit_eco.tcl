@@ -1,17 +1,36 @@
-# Late kit update on the signed-off partition database
-# usage: FLOW_LEVEL=fulmar_shard FLOW_INPUT=build/fulmar_shard/final.odb FLOW_OUTPUT=build/eco/fulmar_shard/final.odb \
-#   FLOW_REPORTS=build/eco/fulmar_shard/reports KIT_UPDATE=build/kit_update openroad -threads 3 -exit eco/fulmar_shard_eco.tcl
+# Late kit update on a level's signed-off database
+# usage, the partition:
+#   FLOW_LEVEL=fulmar_shard FLOW_INPUT=build/fulmar_shard/final.odb FLOW_OUTPUT=build/eco/fulmar_shard/final.odb \
+#   FLOW_REPORTS=build/eco/fulmar_shard/reports KIT_UPDATE=build/kit_update openroad -threads 3 -exit eco/kit_eco.tcl
+# the top, on the partition's ECO views, with every net that a round does
+# not change held in place while the router works (ECO_ROUTER=held):
+#   FLOW_LEVEL=fulmar_em FLOW_INPUT=build/fulmar_em/final.odb FLOW_OUTPUT=build/eco/fulmar_em/final.odb \
+#   FLOW_REPORTS=build/eco/fulmar_em/reports KIT_UPDATE=build/kit_update ECO_VIEWS=build/eco/fulmar_shard/views \
+#   ECO_ROUTER=held openroad -threads 12 -exit eco/kit_eco.tcl
 foreach name {FLOW_HOME FLOW_LEVEL FLOW_INPUT FLOW_OUTPUT FLOW_REPORTS KIT_UPDATE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
 }
 set kit $::env(KIT_UPDATE)
+source [file join [file dirname [info script]] keep_wires.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(FLOW_REPORTS)
 set base [file rootname $::env(FLOW_OUTPUT)]
 file mkdir $reports [file dirname $::env(FLOW_OUTPUT)]
-foreach file [list $::env(FLOW_INPUT) $kit/dont_use.txt $kit/setRC.tcl $kit/rcx_patterns.rules] {
+set router [expr {[info exists ::env(ECO_ROUTER)] ? $::env(ECO_ROUTER) : "stock"}]
+if {$router ni {stock held}} {
+  error "eco: ECO_ROUTER is $router, not stock or held"
+}
+set views [expr {[info exists ::env(ECO_VIEWS)] ? $::env(ECO_VIEWS) : ""}]
+set inputs [list $::env(FLOW_INPUT) $kit/dont_use.txt $kit/setRC.tcl $kit/rcx_patterns.rules]
+if {$::env(FLOW_LEVEL) eq "fulmar_em"} {
+  if {$views eq ""} {
+    error "eco: the top needs the partition's ECO views (ECO_VIEWS)"
+  }
+  lappend inputs $views/fulmar_shard_slow.lib $views/fulmar_shard_fast.lib
+}
+foreach file $inputs {
   if {![file readable $file]} {
     error "eco: missing input $file"
   }
@@ -32,6 +51,11 @@ foreach {corner tag} {slow SS fast FF} {
   # The memories are not part of the update, and their typical view serves both corners.
   foreach name {fakeram_256x128.lib fakeram7_256x32.lib} {
     read_liberty -corner $corner $platform/lib/NLDM/$name
+  }
+
+  # the partition's timing model at this corner, written on the updated kit
+  if {$views ne ""} {
+    read_liberty -corner $corner $views/fulmar_shard_$corner.lib
   }
 }
 
@@ -474,15 +498,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set line "round $round: $changed instances new, resized or moved, [llength $locked] held in place; [dict size $nets] nets routed again"
   puts $line
   lappend summary $line
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  # The top's signed-off routing fills some gcells beside the partitions'
+  # pins to their capacity, and the incremental route of a few dozen nets
+  # ended there with GRT-0116 on the ECO's first trial. The guides are laid
+  # with the congestion allowed and reported; the detailed router, which must
+  # end with no violation, is the judge.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
   global_connect
   set unguided [unrouted_nets guides]
   if {[llength $unguided]} {
     error "eco: [llength $unguided] nets have neither guides nor wires: [lrange $unguided 0 9]"
   }
 
+  # Held: every net with a wire that this round did not change is marked
+  # FIXED, so the router routes around it and never takes up its pins or
+  # wire ends again. At the top, the stock router's incremental passes
+  # stopped on DRT-1231 at wire ends that the first route had left on
+  # unchanged flops' pins, away from their access points.
+  set held {}
+  if {$router eq "held"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $nets [$net getName]]} {
+        lappend held $net
+      }
+    }
+    set line "round $round: [wires_retype $held FIXED] nets held in place"
+    puts $line
+    lappend summary $line
+  }
   detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
   set router_violations [detailed_route_num_drvs]
+  wires_retype $held ROUTED
   set line "round $round, detailed route: $router_violations violations"
   puts $line
   lappend summary $line
