@@ -477,11 +477,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # the wires of every net on a new, resized or moved instance go
   set changed 0
+  set changed_insts {}
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $round_start $name] && [dict get $round_start $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -515,14 +517,34 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # wire ends again. At the top, the stock router's incremental passes
   # stopped on DRT-1231 at wire ends that the first route had left on
   # unchanged flops' pins, away from their access points.
+  # Nets whose M1 or M2 wires run over a changed cell are left to the
+  # router too: on the ECO's first trial at the top, with them held, the
+  # router kept 11 M2 shorts and spacing violations for five iterations.
   set held {}
   if {$router eq "held"} {
+    set candidates {}
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $nets [$net getName]]} {
-        lappend held $net
+        lappend candidates $net
       }
     }
-    set line "round $round: [wires_retype $held FIXED] nets held in place"
+    set over [nets_over_instances $candidates $changed_insts]
+    set free {}
+    foreach net $over {
+      dict set free [$net getName] 1
+    }
+    set held [lmap net $candidates { expr {[dict exists $free [$net getName]] ? [continue] : $net} }]
+    # A net left to the router with a latent wire end on one of its pins
+    # loses its wire, so that no router window meets the end.
+    set cleared 0
+    foreach hit [latent_wire_ends] {
+      set net [$block findNet [lindex $hit 1]]
+      if {[dict exists $free [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    set line "round $round: [wires_retype $held FIXED] nets held in place, [llength $over] with wires over a changed cell left to the router, $cleared of these with a latent wire end routed anew"
     puts $line
     lappend summary $line
   }

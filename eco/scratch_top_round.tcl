@@ -18,6 +18,7 @@ set start [clock seconds]
 
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
+source eco/keep_wires.tcl
 set partition_views [env_or ROUND_VIEWS $partition_views]
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
@@ -164,182 +165,6 @@ puts "round: [lindex $summary 0]"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 global_connect
 
-# Latent wire ends: the first detailed route leaves a net's wire split on a
-# gcell line where a router window edge fell, and the split can lie on one
-# of the net's pins with all of that pin's access points on the far side of
-# the line. A later window whose edge falls on the same line takes the pin
-# into that window, finds no access point inside it and stops the router
-# with DRT-1231. Each such end is found here with the windows (size and
-# offset, as in the router's steps) that would meet it.
-proc latent_wire_ends {} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set x0 [lindex $grid_x 0]
-  set step_x [expr {[lindex $grid_x 1] - $x0}]
-  set y0 [lindex $grid_y 0]
-  set step_y [expr {[lindex $grid_y 1] - $y0}]
-
-  # stored access points by master pin, and the preferred ones by pin-access index
-  set pin_points {}
-  foreach ap [$block getAccessPoints] {
-    if {[$ap getBPin] ne "NULL"} continue
-    set mpin [$ap getMPin]
-    dict lappend pin_points [[$mpin getMaster] getName]/[$mpin getId] \
-      [list [$ap getId] {*}[$ap getPoint] [[$ap getLayer] getName]]
-  }
-  set preferred {}
-  foreach inst [$block getInsts] {
-    set index [$inst getPinAccessIdx]
-    foreach iterm [$inst getITerms] {
-      foreach ap [$iterm getPrefAccessPoints] {
-        set mpin [$ap getMPin]
-        dict lappend preferred [[$mpin getMaster] getName]/[$mpin getId] $index [$ap getId]
-      }
-    }
-  }
-
-  set hits {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    set online [latent_line_points [$net getWire] $x0 $step_x $y0 $step_y]
-    if {![llength $online]} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      set box [$inst getBBox]
-      set ox [$box xMin]
-      set oy [$box yMin]
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        set key [$master getName]/[$mpin getId]
-        set points [latent_pin_set $pin_points $preferred $key [$inst getPinAccessIdx]]
-        foreach {layer x y} $online {
-          if {![latent_on_shape $inst $mpin $layer $x $y]} continue
-          set windows {}
-          foreach {size offset} {3 0 3 -1 3 -2 5 0 5 -1 5 -2 5 -3 5 -4 7 0 7 -1 7 -2 7 -3 7 -4 7 -5 7 -6} {
-            foreach {xl xh} [latent_windows $x $x0 $step_x $offset $size [llength $grid_x]] {
-              foreach {yl yh} [latent_windows $y $y0 $step_y $offset $size [llength $grid_y]] {
-                set inside 0
-                foreach point $points {
-                  lassign $point id px py
-                  set px [expr {$ox + $px}]
-                  set py [expr {$oy + $py}]
-                  if {$xl <= $px && $px <= $xh && $yl <= $py && $py <= $yh} {
-                    set inside 1
-                    break
-                  }
-                }
-                if {!$inside && [list $size $offset] ni $windows} {
-                  lappend windows [list $size $offset]
-                }
-              }
-            }
-          }
-          if {[llength $windows]} {
-            lappend hits [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] $layer $x $y $windows]
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $hits]
-}
-# path points and via points of a wire that lie on a gcell line: layer x y ...
-proc latent_line_points {wire x0 step_x y0 step_y} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last {}
-  set found {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set point {}
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      set point [list $layer {*}[$decoder getPoint]]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [list $layer {*}[lrange [$decoder getPoint_ext] 0 1]]
-    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      set bottom [[$via getBottomLayer] getName]
-      set top [[$via getTopLayer] getName]
-      lassign $last previous x y
-      set layer [expr {$layer eq $bottom ? $top : $bottom}]
-      foreach via_layer [list $bottom $top] {
-        if {($x - $x0) % $step_x == 0 || ($y - $y0) % $step_y == 0} {
-          lappend found $via_layer $x $y
-        }
-      }
-      continue
-    }
-    if {[llength $point]} {
-      set last $point
-      lassign $point point_layer x y
-      if {($x - $x0) % $step_x == 0 || ($y - $y0) % $step_y == 0} {
-        lappend found {*}$point
-      }
-    }
-  }
-  return $found
-}
-# the access points of one pin-access set: the ids between its lowest and
-# highest preferred ids, since the sets of a pin are stored one after another
-proc latent_pin_set {pin_points preferred key index} {
-  if {![dict exists $preferred $key]} {
-    return {}
-  }
-  set ids {}
-  foreach {set_index id} [dict get $preferred $key] {
-    if {$set_index == $index} {
-      lappend ids $id
-    }
-  }
-  if {![llength $ids]} {
-    return {}
-  }
-  set low [tcl::mathfunc::min {*}$ids]
-  set high [tcl::mathfunc::max {*}$ids]
-  return [lmap point [dict get $pin_points $key] { expr {[lindex $point 0] >= $low && [lindex $point 0] <= $high ? $point : [continue]} }]
-}
-proc latent_on_shape {inst mpin layer x y} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  foreach shape [$mpin getGeometry] {
-    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} continue
-    set xl [$shape xMin]
-    set xh [$shape xMax]
-    set yl [$shape yMin]
-    set yh [$shape yMax]
-    if {$orient in {MY R180}} {
-      lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
-    }
-    if {$orient in {MX R180}} {
-      lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
-    }
-    if {[$box xMin] + $xl <= $x && $x <= [$box xMin] + $xh && [$box yMin] + $yl <= $y && $y <= [$box yMin] + $yh} {
-      return 1
-    }
-  }
-  return 0
-}
-# router windows along one axis that hold a coordinate: low high ...
-proc latent_windows {coord origin step offset size count} {
-  set found {}
-  for {set first $offset} {$first < $count} {incr first $size} {
-    set low [expr {$origin + max($first, 0) * $step}]
-    set high [expr {$origin + min($first + $size, $count) * $step}]
-    if {$low <= $coord && $coord <= $high} {
-      lappend found $low $high
-    }
-  }
-  return $found
-}
-
 # The router's search and repair steps, as detailed_route runs them: size,
 # offset, maze iterations, DRC, marker and fixed-shape costs, marker decay,
 # ripup mode (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR) and follow guide. The first
@@ -417,22 +242,46 @@ proc stepped_route {forbidden drc_report} {
 }
 
 set route_start [clock seconds]
+set free {}
 if {$router eq "held"} {
   # Every net that the round did not change is held FIXED, so the router
   # routes around it and never takes up its pins or its wire ends again.
-  source eco/keep_wires.tcl
   set latent [latent_wire_ends]
   foreach hit $latent {
     puts "round: latent wire end [lrange $hit 0 4], windows [lindex $hit 5], held"
   }
-  set held {}
+  set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $nets [$net getName]]} {
-      lappend held $net
+      lappend candidates $net
     }
   }
+  # Nets whose M1 or M2 wires run over a changed cell are left to the router:
+  # a resized or new cell brings pins where such a wire may lie. Those among
+  # them with a latent wire end lose their wires, so no window meets the end.
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend changed_insts $inst
+    }
+  }
+  set over [nets_over_instances $candidates $changed_insts]
+  set free {}
+  foreach net $over {
+    dict set free [$net getName] 1
+  }
+  set cleared 0
+  foreach hit $latent {
+    set name [lindex $hit 1]
+    if {[dict exists $free $name] && [[$block findNet $name] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+      incr cleared
+    }
+  }
+  set held [lmap net $candidates { expr {[dict exists $free [$net getName]] ? [continue] : $net} }]
   puts "round: [wires_retype $held FIXED] untouched nets held FIXED in [expr {[clock seconds] - $route_start}] s"
-  lappend summary "[llength $latent] latent wire ends on pins of held nets; [llength $held] nets held FIXED"
+  lappend summary "[llength $latent] latent wire ends on pins; [llength $over] nets with wires over a changed cell left to the router ($cleared of them with a latent end, wires destroyed); [llength $held] nets held FIXED"
   set failed [catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1} message]
   if {!$failed} {
     set released 0
@@ -479,19 +328,26 @@ foreach net [$block getNets] {
 }
 lappend summary "[llength $open] nets of two or more pins without wire [lrange $open 0 9]"
 
-# every untouched net keeps its wire
+# every untouched net keeps its wire; those left to the router over a
+# changed cell are counted apart
 set kept 0
 set differ {}
+set free_kept 0
+set free_differ 0
 dict for {name signature} $signatures {
   if {[dict exists $nets $name]} continue
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} {
-    lappend differ $name
-  } else {
+  set same [expr {$net ne "NULL" && [$net getWire] ne "NULL" && [wire_signature [$net getWire]] eq $signature}]
+  if {[dict exists $free $name]} {
+    incr [expr {$same ? "free_kept" : "free_differ"}]
+  } elseif {$same} {
     incr kept
+  } else {
+    lappend differ $name
   }
 }
 lappend summary "untouched nets: $kept wires kept, [llength $differ] changed or lost [lrange $differ 0 19]"
+lappend summary "nets over a changed cell, left to the router: $free_kept wires kept, $free_differ changed"
 lappend summary "round: [expr {[clock seconds] - $start}] s"
 puts "round: [join $summary "\nround: "]"
 write_db $out/routed.odb
