@@ -533,18 +533,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach net $over {
       dict set free [$net getName] 1
     }
-    set held [lmap net $candidates { expr {[dict exists $free [$net getName]] ? [continue] : $net} }]
-    # A net left to the router with a latent wire end on one of its pins
-    # loses its wire, so that no router window meets the end.
+    # A net with a latent wire end on one of its pins loses its wire and is
+    # routed anew: held FIXED, the router still took the end for a
+    # connection to the pin and stopped with DRT-1231.
     set cleared 0
     foreach hit [latent_wire_ends] {
       set net [$block findNet [lindex $hit 1]]
-      if {[dict exists $free [$net getName]] && [$net getWire] ne "NULL"} {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict set nets [$net getName] $net
+        dict set routed_again [$net getName] 1
         incr cleared
       }
     }
-    set line "round $round: [wires_retype $held FIXED] nets held in place, [llength $over] with wires over a changed cell left to the router, $cleared of these with a latent wire end routed anew"
+    set held [lmap net $candidates { expr {[dict exists $free [$net getName]] || [dict exists $nets [$net getName]] ? [continue] : $net} }]
+    set line "round $round: [wires_retype $held FIXED] nets held in place, [llength $over] with wires over a changed cell left to the router, $cleared with a latent wire end routed anew"
     puts $line
     lappend summary $line
   }

@@ -257,8 +257,10 @@ if {$router eq "held"} {
     }
   }
   # Nets whose M1 or M2 wires run over a changed cell are left to the router:
-  # a resized or new cell brings pins where such a wire may lie. Those among
-  # them with a latent wire end lose their wires, so no window meets the end.
+  # a resized or new cell brings pins where such a wire may lie. Every net
+  # with a latent wire end loses its wire and is routed anew: held FIXED, the
+  # router still took the end for a connection to the pin and stopped with
+  # DRT-1231 (round top-eco-drt-5).
   set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -274,14 +276,15 @@ if {$router eq "held"} {
   set cleared 0
   foreach hit $latent {
     set name [lindex $hit 1]
-    if {[dict exists $free $name] && [[$block findNet $name] getWire] ne "NULL"} {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
       odb::dbWire_destroy [[$block findNet $name] getWire]
+      dict set nets $name [$block findNet $name]
       incr cleared
     }
   }
-  set held [lmap net $candidates { expr {[dict exists $free [$net getName]] ? [continue] : $net} }]
+  set held [lmap net $candidates { expr {[dict exists $free [$net getName]] || [dict exists $nets [$net getName]] ? [continue] : $net} }]
   puts "round: [wires_retype $held FIXED] untouched nets held FIXED in [expr {[clock seconds] - $route_start}] s"
-  lappend summary "[llength $latent] latent wire ends on pins; [llength $over] nets with wires over a changed cell left to the router ($cleared of them with a latent end, wires destroyed); [llength $held] nets held FIXED"
+  lappend summary "[llength $latent] latent wire ends on pins, $cleared nets with one routed anew; [llength $over] nets with wires over a changed cell left to the router; [llength $held] nets held FIXED"
   set failed [catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1} message]
   if {!$failed} {
     set released 0
