@@ -124,10 +124,33 @@ flat-timing-eco:
 	  FLAT_LIBRARIES=$(KIT_UPDATE)/lib/NLDM FLAT_OUTPUT=$(BUILD)/flat_timing_eco bash scripts/flat_timing.sh
 
 # The ECO build's sign-off: the partition's run first, since the top's ECO
-# is repaired on its views; banned instances and flat timing follow.
+# is repaired on its views; banned instances, flat timing, scan shift and the
+# gate-level four-state run follow. The own checks' targets come later in
+# this file.
 signoff-eco:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eco-fulmar_shard || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-fulmar_em || status=1; \
-	$(MAKE) --no-print-directory -k banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory -k banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco \
+	  scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em || status=1; \
 	exit $$status
+
+# The project's own checks on the ECO build: scan shift simulation (the
+# chains keep the order that each level's stitch stage reported) and the
+# gate-level four-state run on the ECO netlists
+.PHONY: scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em
+scan_sim_eco = OUT_DIR=$(BUILD)/scan_sim_eco SHARD_DB=$(ECO_SHARD)/final.odb \
+  SHARD_CHAINS=$(BUILD)/fulmar_shard/reports/8_stitch_chains.rpt TOP_DB=$(ECO_TOP)/final.odb \
+  TOP_CHAINS=$(BUILD)/fulmar_em/reports/8_stitch_chains.rpt bash scripts/scan_shift_sim.sh
+scan-sim-eco-fulmar_shard: $(ECO_SHARD)/final.odb
+	$(scan_sim_eco) fulmar_shard
+
+scan-sim-eco-fulmar_em: $(ECO_SHARD)/final.odb $(ECO_TOP)/final.odb
+	$(scan_sim_eco) fulmar_em
+
+four-state-gates-eco-fulmar_shard: | $(ECO_SHARD)/final.odb
+	OUT_DIR=$(BUILD)/four_state_gates_eco SHARD_NETLIST=$(ECO_SHARD)/final.v bash tb/four_state/run_gates.sh fulmar_shard
+
+four-state-gates-eco-fulmar_em: | $(ECO_TOP)/final.odb $(ECO_SHARD)/final.odb
+	OUT_DIR=$(BUILD)/four_state_gates_eco TOP_NETLIST=$(ECO_TOP)/final.v SHARD_NETLIST=$(ECO_SHARD)/final.v \
+	  bash tb/four_state/run_gates.sh fulmar_em
