@@ -263,14 +263,16 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 # The partition's sign-off runs while the top is built on its views (two
 # jobs). The top's sign-off follows it, since its check of levels reads the
 # partition's run, then the own checks, since flat timing reads both runs'
-# parasitics. The kit-update ECO build and its sign-off come last
-# (signoff-eco, in mk/eco.mk).
+# parasitics. The kit-update ECO build and its sign-off follow (signoff-eco,
+# in mk/eco.mk), and last the hand-off views of both builds (mk/handoff.mk).
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-fulmar_shard final-fulmar_em || status=1; \
 	$(MAKE) --no-print-directory signoff-fulmar_em || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(BUILD)/eco HANDOFF_KIT=$(KIT_UPDATE) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
