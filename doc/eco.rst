@@ -240,7 +240,8 @@ in no library.
 Partition ECO
 =============
 
-``eco/fulmar_shard_eco.tcl`` repairs the partition's signed-off database on
+``eco/kit_eco.tcl`` (named ``eco/fulmar_shard_eco.tcl`` until it took the
+top too) repairs the partition's signed-off database on
 the updated kit (``make kit-eco-fulmar_shard``, rules in ``mk/eco.mk``,
 written to ``build/eco/fulmar_shard``). It reads the copied Liberty files at
 the slow and fast corners and the copy's ``setRC.tcl``, bans every master of
@@ -310,11 +311,78 @@ The stage repairs with the flow's 5 ps setup margin, but it ends its rounds
 as soon as setup and hold are at least 0 on its extraction, so it keeps no
 margin of its own; that is open.
 
+Top ECO
+=======
+
+The same script repairs the top (``make kit-eco-fulmar_em``, written to
+``build/eco/fulmar_em``), with two additions:
+
+- it reads the partition's timing models of the ECO build at each corner
+  (``ECO_VIEWS``, the views that ``mk/eco.mk`` writes from the partition's
+  ECO database on the updated kit);
+- its router holds every net that a round did not change (``ECO_ROUTER=held``,
+  ``eco/keep_wires.tcl``): the net's wire is marked ``FIXED`` before the
+  detailed route and ``ROUTED`` after it, so the router routes around it
+  and never rips it up. Nets whose M1 or M2 wires run over a changed cell
+  are left to the router, and nets with a latent wire end on a pin (the
+  cause of the DRT-1231 stops at the top; run record "Routing again on the
+  routed top") lose their wires and are routed anew.
+
+Its incremental global route allows congestion and writes the congestion
+report: on its first trial it stopped with GRT-0116 after routing 70 nets
+again on top-route-6's database, and the detailed router, which must end
+with no violation, is the judge. ``signoff/fulmar_em_eco.toml`` takes the
+top's configuration with the updated kit's corners, the partition's ECO
+views and GDS, and a ``[frozen]`` table against the signed-off top's final
+database (outline, pins, pin order, ports, logic and placement, which holds
+the partitions' copies and the memories). ``make signoff-eco`` signs off
+both ECO levels, counts banned instances, and runs flat timing
+(``make flat-timing-eco``, on the updated kit's Liberty), the scan shift
+simulation and the gate-level four-state run on the ECO build.
+
+Trials on top-route-6
+---------------------
+
+Top-route-6 is not signed off, but it was built with route-6's views, the
+database that the partition's ECO build shard-eco-1 started from, so the
+two make a consistent pair. Trials of the top's stage on it, at 6 threads,
+with the scripts of this commit's parents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What ran
+     - Result
+   * - top-eco-t1
+     - the stage with the stock router
+     - no banned instance at the top (``banned instances: 0 before the
+       swap, 0 after, of 100 banned masters``); on the raised capacitance
+       ``setup -39.2 ps (TNS -1307.8) at SS, 110.2 ps at FF; hold 31.4 ps
+       at SS, 5.4 ps at FF; 73 slew and 0 capacitance violations``; 105 Vt
+       swaps gave ``setup -30.2 ps (TNS -30.2) at SS ... hold -18.8 ps at
+       FF ... 64 slew``; round 1 sized up the 16 drivers of the nets over
+       a limit (the 64 pins are ``rb_word`` inputs of the four partition
+       copies, as at top-route-6's sign-off), changed 35 instances and
+       destroyed 70 nets' wires; the incremental global route then stopped
+       with GRT-0116
+   * - top-eco-t2
+     - the same with congestion allowed at the incremental global route,
+       every other net held ``FIXED``
+     - detailed route: 1,350 violations after the first iteration, then
+       79, 54, 11 and 11 (7 shorts, 3 end-of-line keep-outs, 1 end-of-line
+       spacing, all on M2); stopped after 50 minutes so that the round of
+       the run record could use the memory
+
 Not yet checked
 ---------------
 
-- The top's ECO stage, its sign-off configuration and flat timing on the ECO
-  build.
-- Flat timing on the partition's ECO build (it needs the top's ECO build).
-- The partition's ECO was run from scratch folders with the committed
-  scripts (database, GDS and views), not yet by ``make`` into ``build/``.
+- The top's ECO stage has not run to its end: no top ECO database, no
+  sign-off of ``signoff/fulmar_em_eco.toml`` and no flat timing on an ECO
+  build. The held router with the nets over changed cells left free and
+  the latent-end nets routed anew was tried in the run record's round
+  top-eco-drt-6 only, not in the stage.
+- ``make signoff-eco`` and the ECO build's own-check targets have not run.
+- The partition's ECO was run from scratch folders with the scripts of
+  commit 54d6eb2 (database, GDS and views), not yet by ``make`` into
+  ``build/``, and the partition's stage keeps the stock router.

@@ -8,7 +8,7 @@ the document "Kit-update ECO record".
 shard-eco-1
 ===========
 
-``eco/fulmar_shard_eco.tcl`` at 3 threads on the final database of run
+``eco/fulmar_shard_eco.tcl`` (now ``eco/kit_eco.tcl``) at 3 threads on the final database of run
 route-6, with the updated kit of ``eco/make_kit.tcl``; GDS and views by the
 rules of ``mk/eco.mk``. The build lay in a scratch folder, and its sign-off
 was run on it with ``-D build=FOLDER``::
@@ -43,3 +43,15 @@ updated kit's Liberty and extraction rules)::
 
    check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
    check_handoff: PASS
+
+top-eco-t1 and top-eco-t2
+=========================
+
+Trials of the top's stage (``eco/kit_eco.tcl`` with ``FLOW_LEVEL=fulmar_em``,
+``ECO_VIEWS`` set to shard-eco-1's views, 6 threads) on top-route-6's final
+database, which is not signed off. Neither wrote a database; the figures are
+in the document "Kit-update ECO record", section "Top ECO". The first
+stopped with GRT-0116 at the incremental global route of its first round;
+the second, with congestion allowed there and every unchanged net held
+``FIXED``, went from 1,350 router violations to 11 on M2 and stayed there
+for five iterations, and was stopped.

@@ -1,4 +1,4 @@
-Routing again on the routed top: DRT-1231 (scratch rounds top-eco-drt-1 to 3)
+Routing again on the routed top: DRT-1231 (scratch rounds top-eco-drt-1 to 6)
 ===========================================================================
 
 The kit-update ECO must size up and buffer cells on the routed top and
@@ -158,10 +158,10 @@ every net without a changed instance: the merged area of its wire on each
 layer (exclusive or) and its via placements. In round 2 every net kept a
 wire and no net of two or more pins was left open.
 
-Change for the repair stage
----------------------------
+Change for the repair stage (rounds 1 to 3)
+-------------------------------------------
 
-Not made yet. Round 2 shows that the latent ends are the cause: with the
+Not made after round 3. Round 2 shows that the latent ends are the cause: with the
 windows moved off them, the router ran to 0 violations where the stock
 router stopped. It still changed the wires of 569 untouched nets, so it does
 not yet meet the stage's rule that every untouched wire stays. Round 3,
@@ -170,9 +170,73 @@ fourth run with the same settings ended with it. The repair stage keeps
 working by Vt swaps alone until a round routes clean with every untouched
 wire kept.
 
-What was not checked
---------------------
+What was not checked (rounds 1 to 3)
+------------------------------------
 
 Round 3 and the fourth run did not finish. No round was run on top-route-6's
 database. Timing after round 2 was not measured. The script that finds
 latent ends was not seen to fail on a database without them.
+
+Holding the untouched nets (top-eco-drt-4 to 6)
+===============================================
+
+The router reads a net whose wire starts with a ``FIXED`` path as fixed: it
+routes around its shapes and never rips it up (``io::Parser`` in the
+router's reader marks such a net fixed). ``eco/keep_wires.tcl`` writes a
+net's wire again with the other wire type, path by path through the
+database's wire decoder and encoder, and compares the new opcode and data
+streams with the old ones: anything but the paths' wire-type bits stops the
+script. On the partition's final database all 28,326 signal and clock
+nets were written as ``FIXED`` in 39 s with no difference; the comparison
+was seen to fail on every net in the script's first versions, in which the
+encoder took a point's property for an extension. The rounds below
+mark every net that the round did not change ``FIXED`` before the detailed
+route and ``ROUTED`` after it, with the stock router and its stock steps, on
+a copy of top-route-5's ``11_eco.odb`` with the same edits as rounds 1 to 3
+(250 cells one drive size up, 40 ``BUFx4f`` buffers, 461 nets routed again).
+The script is ``eco/scratch_top_round.tcl`` with ``ROUND_ROUTER=held``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Held
+     - Router
+     - Result
+   * - top-eco-drt-4
+     - all 33,136 untouched nets
+     - stock, 4 threads
+     - killed by the kernel's out-of-memory handler at 50% of the first
+       iteration (802 violations), with a second top-level run beside it;
+       no result
+   * - top-eco-drt-5
+     - 32,900 nets; the 236 whose M1 or M2 wires run over a changed cell
+       were left to the router
+     - stock, 6 threads
+     - 1,623 violations after the first iteration, then
+       ``[ERROR DRT-1231] Pin g_port\[2\].u_hash/key\[50\]_reg/D does not
+       have access point`` in the second (2,776 s): the same pin as in
+       round 1, whose net ``head_key[258]`` was held ``FIXED``
+   * - top-eco-drt-6
+     - 32,873 nets; the nets over a changed cell left to the router, and
+       every net with a latent wire end routed anew
+     - stock, 4 threads
+     - RESULT_6
+
+Round 5 shows that holding a net does not keep the router off its wire
+ends: the router still builds each held net's connections in every window
+that it crosses, takes the latent end for a connection to the pin, and
+stops. The latent ends themselves must go. Round 6 therefore destroys the
+wires of the nets that carry one (27 latent ends found by
+``latent_wire_ends`` on this database) and routes those nets anew with the
+changed ones.
+
+The nets left to the router over a changed cell come from a trial of the
+kit-update ECO on top-route-6's database (doc "Kit-update ECO record",
+section "Top ECO"): with every untouched net held, its router went from 1,350
+violations to 79, 54, 11 and 11 and kept 7 shorts, 3 end-of-line keep-outs
+and 1 end-of-line spacing violation on M2 for five iterations. A resized or
+new cell brings pins where a held M2 wire may lie. ``nets_over_instances``
+lists the nets with a path segment on M1 or M2, or a via with its bottom on
+M1 or M2, inside a changed cell's box widened by one placement site on each
+side.
