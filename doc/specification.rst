@@ -737,6 +737,18 @@ Each level repairs with margins that its sign-off has been seen to keep.
      - 47.15 ps
      - routing moves the arrivals by up to 22 ps
 
+Routing again on a routed database (the kit-update ECO, and any repair
+round after detailed routing) holds every net that the round does not
+change: its wire is marked ``FIXED`` for the router and ``ROUTED`` again
+after it, so no untouched wire moves. Two kinds of net are routed with the
+changed ones. Nets whose M1 or M2 wires run over a changed cell are left to
+the router, since a resized or new cell brings pins where such a wire may
+lie. Nets with a latent wire end, where the first route left the wire split
+on a gcell line on one of the net's pins with the pin's access points on the
+far side, are routed anew, since the router takes such an end for a
+connection to the pin and stops with DRT-1231 (run record "Routing again on
+the routed top").
+
 Scan
 ====
 

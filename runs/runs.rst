@@ -259,3 +259,43 @@ produce the figure.
      - -
      - -
      - top_route.rst
+   * - top-eco-drt-4, 5
+     - fulmar_em
+     - scratch rounds on top-route-5's routed database (250 cells sized up, 40 buffers) with every untouched net held ``FIXED``: round 4 killed for memory in the first iteration; round 5 stopped on DRT-1231 at a held net's latent wire end
+     - -
+     - -
+     - -
+     - -
+     - 1,623 router violations, then DRT-1231
+     - -
+     - top_eco_drt.rst
+   * - top-eco-drt-6
+     - fulmar_em
+     - the same round with the nets over changed cells left to the router and the 27 nets with a latent wire end routed anew: 0 router violations in 5,184 s; 32,873 untouched nets kept every wire
+     - -42.7 (the edits are a routing test, not a repair; +8.9 before)
+     - -862.9
+     - +2.1 (FF)
+     - -
+     - 0 router violations
+     - -
+     - top_eco_drt.rst
+   * - top-eco-t1, t2
+     - fulmar_em
+     - trials of the kit-update ECO on top-route-6 (no banned instance; setup -39.2 ps on the raised capacitance): GRT-0116 at the incremental route, then with every net held the router stayed at 11 M2 violations; stopped
+     - -30.2 (after the Vt swaps)
+     - -30.2
+     - -18.8 (FF, after the Vt swaps)
+     - -
+     - 11 router violations, stopped
+     - -
+     - eco.rst
+   * - clean-1
+     - both
+     - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top CLEAN_TOP_STAGE
+     - +9.3 (partition); CLEAN_TOP_WNS
+     - 0
+     - +8.4 (partition, FF); CLEAN_TOP_HOLD
+     - 0 (both levels' global routes)
+     - CLEAN_TOP_DRC
+     - 17,995.8 um2 partition die
+     - clean_build.rst

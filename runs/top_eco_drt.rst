@@ -221,7 +221,9 @@ The script is ``eco/scratch_top_round.tcl`` with ``ROUND_ROUTER=held``.
      - 32,873 nets; the nets over a changed cell left to the router, and
        every net with a latent wire end routed anew
      - stock, 4 threads
-     - RESULT_6
+     - 1,708 violations after the first iteration, then 113, 60, 4, 4 and
+       0 after the sixth (5,184 s); every held net and every net of the
+       round with a wire
 
 Round 5 shows that holding a net does not keep the router off its wire
 ends: the router still builds each held net's connections in every window
@@ -240,3 +242,49 @@ new cell brings pins where a held M2 wire may lie. ``nets_over_instances``
 lists the nets with a path segment on M1 or M2, or a via with its bottom on
 M1 or M2, inside a changed cell's box widened by one placement site on each
 side.
+
+Round 6's own summary (``eco/scratch_top_round.tcl``)::
+
+   round: 250 resized, 40 added, 0 moved only; 461 nets routed again
+   round: 27 latent wire ends on pins, 27 nets with one routed anew; 236 nets with wires over a changed cell left to the router; 32873 nets held FIXED
+   round: detailed route: 0 violations in 5184 s
+   round: 0 nets of two or more pins without wire
+   round: untouched nets: 32873 wires kept, 0 changed or lost
+   round: nets over a changed cell, left to the router: 223 wires kept, 13 changed
+
+"Kept" means the same opcode and data streams in the net's wire, compared
+with a checksum taken before the round. So the round sized and buffered 290
+cells and routed again 461 changed nets, 27 nets with a latent end and 13 of
+the 236 nets over changed cells, with no router violation, and every other
+net kept its wire exactly. Timing of the round's database, each on its own
+extraction (``eco/scratch_round_timing.tcl``, the installed kit's rules and
+top-route-5's partition views)::
+
+   timing .../round3/routed.odb: setup -42.7 ps (TNS -862.9) at SS, hold 2.1 ps at FF with scan_en free, 23 slew violations
+   timing .../timing/start.odb: setup 8.9 ps (TNS 0.0) at SS, hold 1.5 ps at FF with scan_en free, 0 slew violations
+
+The starting database reads top-route-5's sign-off figures (+8.9 ps, +1.5 ps).
+The round's edits are a routing test, not a repair: the next drive size on
+cells of the worst paths loads their drivers more, and a buffer on each of
+the 40 nets of most loads adds a stage, so setup falls to -42.7 ps and 23
+nets go over the slew limit. No timing repair ran in the round.
+
+Change for the repair stage (rounds 4 to 6)
+-------------------------------------------
+
+The kit-update ECO's script (``eco/kit_eco.tcl``) routes the top this way
+(``ECO_ROUTER=held``), with the procedures of ``eco/keep_wires.tcl``. The
+flow's own repair stage at the top (``flow/fulmar_em/eco.tcl``) still works
+by Vt swaps alone: it is an input of the signed-off build, and changing it
+would rebuild that build from the repair stage. The specification states
+the rule for routing again, in "Timing closure rules".
+
+What was not checked (rounds 4 to 6)
+------------------------------------
+
+Only round 6 ran to its end, once, on top-route-5's database; the held
+router has not yet finished inside the ECO stage. The latent-end finder has
+been seen to find ends on two databases but not to report none on a database
+without them. The comparison of ``eco/keep_wires.tcl`` was seen to fail on
+wrong re-encodings, not on a wire that the router changed; round 6's
+comparison of kept wires uses the opcode and data streams of each wire.
