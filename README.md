@@ -24,29 +24,30 @@ partition's own layout, M4 to M7 wiring light grey.*
 
 ## Status
 
-Neither the partition's nor the top's figures below come from a build of
-this commit. This commit changes the build's stamps (each stage now hashes
-the previous stage's database itself, and every stage's thread count is
-pinned), so its first `make` rebuilds both levels from the partition's
-floorplan on; no build with these stamps has run yet.
+The figures below come from builds of the flow as it stands at this commit;
+the commits after d4b97c3 change no file that a stage of either level reads.
 
-- The partition is **SIGNOFF PASS** on its run route-6 (commit a4a7564),
-  and its `signoff run` was made again on the same database at the current
-  RTL: `SIGNOFF PASS fulmar_shard: 29 passed`, the die-area goal included.
-- The top is **not signed off**. Its last full build, top-route-6 (commit
-  9ae90d6 with the flow of 5e10ad9), fails `signoff run` on three listed
-  misses, each in `signoff/pending`: 64 partition input pins over their
-  150 ps slew limit, output setup -0.36 ps at SS on `lk3_rsp_tag[4]`, and
-  port skew of 63.0 ps against 47.15 ps. Its last signed-off run was
-  top-route-5 (commit a93d094).
-- The flow now fixes those causes (`runs/top_route.rst`, sections "Sign-off
-  of the sixth run" and "Seventh run"), but the build with them,
-  top-route-7, stopped at global routing: in three tries the first repair
-  round's incremental routing ended with overflow, with a global-router
-  count error, and then did not finish. A scratch build with the partition
-  pin buffers 3 um off the copies' edges, as placement now puts them, passed
-  all four global-route repair rounds at setup +7.9 ps, hold +10.0 ps and no
-  slew pin (estimate); it was not routed in detail.
+- A clean build is under way: `make signoff` on a fresh clone of commit
+  d4b97c3 with an empty `build/` (run clean-1, `runs/clean_build.rst`). Its
+  partition is byte for byte the database of run route-6 and gives
+  `SIGNOFF PASS fulmar_shard: 28 passed` (the clone has no locked limits
+  beside it, so `lock` was not applicable there; every recorded figure
+  matched). Its top passed global routing (four repair rounds: setup
+  +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate, port registers
+  within 33.1 ps of their mean after stitching) and CLEAN_TOP_STATUS
+- The top is **not signed off** at this commit. Its last full build,
+  top-route-6, fails `signoff run` on three listed misses, each in
+  `signoff/pending`: 64 partition input pins over their 150 ps slew limit,
+  output setup -0.36 ps at SS on `lk3_rsp_tag[4]`, and port skew of 63.0 ps
+  against 47.15 ps. The flow's fixes for all three are in clean-1's top;
+  its last signed-off run was top-route-5 (commit a93d094).
+- Routing again on the routed top works: scratch round top-eco-drt-6 sized
+  up 250 cells and added 40 buffers on top-route-5's signed-off database
+  and routed them again with 0 router violations, while 32,873 untouched
+  nets kept every wire (`runs/top_eco_drt.rst`). The DRT-1231 stops came
+  from wire ends that the first route left on gcell lines over pins, away
+  from their access points; the ECO now holds every unchanged net `FIXED`
+  for the router and routes those nets anew (`eco/keep_wires.tcl`).
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
@@ -69,8 +70,8 @@ Closed:
   banned instances (0 at both signed-off levels);
 - hand-off views by make (`make handoff`, `doc/integration.rst`), tried on
   the partition's route-6 and the top's top-route-5 databases;
-- the partition's kit-update ECO (`eco/fulmar_shard_eco.tcl`,
-  `make kit-eco-fulmar_shard`): on route-6's database, run shard-eco-1 gives
+- the partition's kit-update ECO (`eco/kit_eco.tcl`, then named
+  `eco/fulmar_shard_eco.tcl`, `make kit-eco-fulmar_shard`): on route-6's database, run shard-eco-1 gives
   `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
   extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
   2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
@@ -79,20 +80,23 @@ Closed:
   the updated kit pass their self-check.
 
 Open:
-- the top's sign-off, with the three misses above;
+- the top's sign-off, with the three misses above, and SIGNOFF PASS at both
+  levels from one clean `make signoff` (clean-1 is under way);
 - flat timing: setup -7.1 ps at SS into the partitions on top-route-6
   (from -18.6 ps on top-route-5), through a chain of weak repair buffers
   (`runs/flat_timing.rst`, section "Sixth run");
-- the top's global routing with the seventh run's placement;
-- the top's repair stage still works by Vt swaps alone: sizing, buffering
-  and routing again on the routed top stopped on DRT-1231 in earlier runs,
-  and the kit-update ECO needs it;
+- the flow's own repair stage at the top still works by Vt swaps alone; the
+  held router is used by the kit-update ECO only, since the repair stage is
+  an input of the signed-off build;
+- the top's kit-update ECO (`make kit-eco-fulmar_em`,
+  `signoff/fulmar_em_eco.toml`): written, tried twice on top-route-6
+  without reaching its end (`doc/eco.rst`, section "Top ECO"), not yet run
+  on a signed-off top; `make signoff-eco` has not run;
 - in the hand-off views, the constraint files need the sign-off command's
   `sdc.tcl` (for `at_mean_arrival`), and the top's abstract has M9 supply
   pins up to 9 nm beyond its outline (`doc/integration.rst`);
-- the top's kit-update ECO stage and configuration, the partition ECO's
-  thin setup margin (+1.5 ps), the hand-off views of the top's ECO build, one
-  clean `make signoff` from a fresh checkout, and release 1.0.
+- the partition ECO's thin setup margin (+1.5 ps), the hand-off views of
+  the top's ECO build, and release 1.0.
 
 ## Targets and results
 
@@ -123,7 +127,7 @@ last signed-off run top-route-5, unless a cell names top-route-6.
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
 | Four-state reset, gate level | no control output unknown | pass (route-6) | pass (top-route-6) | tb/four_state/run_gates.sh |
 | Flat timing across the hierarchy | slack at least 0 | | fails on top-route-6: setup -7.1 ps (SS) into the partitions, -0.5 ps on the top's own output path; hold met at every corner | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1): setup +1.5 ps, hold +8.1 ps, 0 banned | not started | sign-off with the updated kit |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1): setup +1.5 ps, hold +8.1 ps, 0 banned | stage written; trials on top-route-6 stopped (0 banned, setup -39.2 ps on the raised capacitance before repair) | sign-off with the updated kit |
 
 ## Building and testing
 
@@ -137,11 +141,14 @@ floorplan and constraint checks, `signoff run --early` on both levels, and
 the four-state reset simulation.
 
 `make signoff` rebuilds both levels from a clean checkout to their final
-databases and GDS, runs `signoff` on the partition and then on the top, and
-then the project's own checks: the floorplan check (utilization, channels,
-pin sides and order), the SLVT share, the scan shift simulation of each level,
-the four-state reset simulation on the RTL and on both final netlists, and
-flat timing. Each stage is saved under `build/LEVEL/` and redone only when the
+databases and GDS, runs `signoff` on the partition (beside the top's build)
+and then on the top, and then the project's own checks: the floorplan check
+(utilization, channels, pin sides and order), the SLVT share, the scan shift
+simulation of each level, the four-state reset simulation on the RTL and on
+both final netlists, and flat timing. It then builds the kit-update ECO of
+both levels and signs it off with the updated kit (`make signoff-eco`:
+banned-instance counts, flat timing, scan shift and gate-level four-state
+runs on the ECO build too), and writes the hand-off views of both builds. Each stage is saved under `build/LEVEL/` and redone only when the
 content of its inputs changes: its script and the files it sources, the
 functional constraints, its thread count and the previous stage's database
 itself (at the top, also the partition's views). The reports that a stage
