@@ -373,6 +373,12 @@ with the scripts of this commit's parents:
        79, 54, 11 and 11 (7 shorts, 3 end-of-line keep-outs, 1 end-of-line
        spacing, all on M2); stopped after 50 minutes so that the round of
        the run record could use the memory
+   * - top-eco-t3
+     - the stage as committed: nets over changed cells left to the router
+       (63), nets with a latent wire end routed anew (20), 37,583 held
+     - the same figures up to round 1; detailed route 1,409 violations
+       after the first iteration, at 774 halfway through the second when
+       this record was written; not ended
 
 Not yet checked
 ---------------

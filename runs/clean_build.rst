@@ -65,7 +65,18 @@ the logs:
        violations``, the figures of the scratch build C of the seventh run;
        35,925 cells, SLVT 0.0%
    * - detailed route
-     - DROUTE_END
-     - DROUTE_FIGURES
+     - not ended at 04:47
+     - 20,661 violations after the first iteration, then 5,784, 4,231,
+       694, 337, 214, 168, 124, 89, 62, 36 and 8 after the twelfth; the
+       last iterations ran on one worker each (about 20 minutes each)
 
-STATUS_AT_LANDING
+State when this record was written (2026-12-25, 04:50)
+------------------------------------------------------
+
+The top's detailed routing had not ended, so the top's repair stage,
+finish, GDS and sign-off, the own checks and the ECO part of the recipe had
+not run. The session that started the build ends before the rest can run,
+which stops the build; its folder keeps every finished stage, and the next
+``make signoff`` in the same clone goes on from the top's global-routed
+database, since every stage's stamp follows content. This is not yet a
+clean build with SIGNOFF PASS at both levels.

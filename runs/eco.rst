@@ -44,8 +44,8 @@ updated kit's Liberty and extraction rules)::
    check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
    check_handoff: PASS
 
-top-eco-t1 and top-eco-t2
-=========================
+top-eco-t1 to t3
+================
 
 Trials of the top's stage (``eco/kit_eco.tcl`` with ``FLOW_LEVEL=fulmar_em``,
 ``ECO_VIEWS`` set to shard-eco-1's views, 6 threads) on top-route-6's final
@@ -55,3 +55,8 @@ stopped with GRT-0116 at the incremental global route of its first round;
 the second, with congestion allowed there and every unchanged net held
 ``FIXED``, went from 1,350 router violations to 11 on M2 and stayed there
 for five iterations, and was stopped.
+A third trial (top-eco-t3) ran the stage as committed now, with the nets
+over changed cells left to the router and the nets with a latent wire end
+routed anew; its router stood at 774 violations halfway through its second
+iteration (1,409 after the first) when the session that ran it ended, and
+it wrote nothing.

@@ -291,11 +291,11 @@ produce the figure.
      - eco.rst
    * - clean-1
      - both
-     - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top CLEAN_TOP_STAGE
-     - +9.3 (partition); CLEAN_TOP_WNS
+     - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate) and 8 router violations after the twelfth detailed-route iteration, not ended when recorded
+     - +9.3 (partition); +7.9 (top, global route)
      - 0
-     - +8.4 (partition, FF); CLEAN_TOP_HOLD
+     - +8.4 (partition, FF); +10.0 (top, global route)
      - 0 (both levels' global routes)
-     - CLEAN_TOP_DRC
+     - partition 0; top 8 router violations, routing not ended
      - 17,995.8 um2 partition die
      - clean_build.rst

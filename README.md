@@ -34,7 +34,10 @@ the commits after d4b97c3 change no file that a stage of either level reads.
   beside it, so `lock` was not applicable there; every recorded figure
   matched). Its top passed global routing (four repair rounds: setup
   +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate, port registers
-  within 33.1 ps of their mean after stitching) and CLEAN_TOP_STATUS
+  within 33.1 ps of their mean after stitching); its detailed routing was at
+  8 violations after the twelfth iteration and had not ended when these
+  figures were taken, so its sign-off, the own checks and the ECO part have
+  not run.
 - The top is **not signed off** at this commit. Its last full build,
   top-route-6, fails `signoff run` on three listed misses, each in
   `signoff/pending`: 64 partition input pins over their 150 ps slew limit,
@@ -161,11 +164,13 @@ exactly; `THREADS` sets only the checks' threads.
 layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
 `make handoff` writes the hand-off views of both levels (`doc/integration.rst`).
 `make kit-update` builds the late kit update under `build/kit_update`.
-The partition takes about 65 minutes from synthesis to its views here. The
-top took about 30 minutes from synthesis to global routing, 1 hour 50
-minutes for detailed routing at 12 threads and 5 minutes for its repair
-stage and finish (run top-route-6); its full sign-off about 40 minutes at
-`-j 8`.
+In the clean build clean-1 the partition took 1 hour 26 minutes from
+synthesis to its views, with the top's synthesis beside it, and its full
+sign-off 9 minutes at `-j 8`. The top then took 40 minutes from its floorplan
+to the end of global routing; its detailed routing at 12 threads ran for
+more than 2 hours 45 minutes, its last iterations on one worker each (it had
+taken 1 hour 50 minutes in run top-route-6). The top's full sign-off took
+about 40 minutes at `-j 8` in earlier runs.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
