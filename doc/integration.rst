@@ -21,8 +21,9 @@ with the partition's beside them. The rules are in ``mk/handoff.mk``, and
 ``scripts/handoff_views.tcl`` writes every view but the GDS, which is copied.
 Each corner is written in an OpenROAD session of its own, because with
 several corners loaded the fast model takes the slow corner's clock to
-output and hides hold misses at the level above. The abstract, netlist and
-constraints come from one more session without a corner.
+output and hides hold misses at the level above. The abstract and netlist
+come from one more session without a corner, and each mode's constraints
+from a session of their own (see `Port budgets and their reference`_).
 
 .. list-table::
    :header-rows: 1
@@ -36,13 +37,13 @@ constraints come from one more session without a corner.
    * - ``LEVEL.v``
      - netlist without taps and fillers (every cell that has supply pins only)
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode, as sign-off reads them
+     - the constraints of each mode, with the reference registers of the port budgets written in
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics extracted with the kit's rules
    * - ``LEVEL_slow.latency``, ``_typical.latency``, ``_fast.latency``
-     - each clock's latency at the level's own registers (see `Clock latency`_)
+     - each clock's latency at the level's own registers and its reference register (see `Clock latency`_)
 
 The top's netlist instantiates ``fulmar_shard`` four times and
 ``fakeram_256x128`` four times. The partition's netlist instantiates
@@ -58,7 +59,12 @@ is missing or empty, when a model lacks a cell named after the level or any
 port of the level's netlist, when the abstract lacks the level's macro or a
 pin for any port, when a SPEF names another design or a latency file has
 no ``core_clk`` figure, and when the top's
-netlist instantiates a block that is not handed off beside it. It was seen
+netlist instantiates a block that is not handed off beside it. It also
+fails when a pin or obstruction rectangle of an abstract lies outside the
+abstract's ``SIZE``, when a latency file names no reference register for one
+of its clocks, and when a hand-off SDC still calls ``at_mean_arrival``,
+names a file of the sign-off command, or takes a reference register other
+than the one in the slow corner's latency file. It was seen
 to fail on a broken copy of the hand-off folder, in which the partition's
 fast model had ``rb_done`` renamed, its abstract had lost the ``scan_en``
 pin, the top's typical SPEF was empty and its GDS missing::
@@ -73,6 +79,21 @@ With the GDS and SPEF back and the top's model and abstract renamed to
 another cell, it reported ``no cell fulmar_em`` and ``no MACRO fulmar_em``.
 Run on the top alone, it reported that ``fulmar_em.v`` instantiates
 ``fulmar_shard``, which is not handed off beside it.
+
+A second broken copy, of the hand-off of route-6 and top-route-5, held the
+partition's functional constraints as the repository keeps them, one
+partition obstruction 5 nm past the north edge, the top's shift SDC on the
+typical corner's ``core_clk`` register, the top's fast latency file without
+its ``cfg_clk`` reference, and one of the top's M9 pins back at 9 nm below
+the outline::
+
+   check_handoff fulmar_shard: fulmar_shard.func.sdc: still uses /opt/signoff
+   check_handoff fulmar_shard: fulmar_shard.func.sdc: names no reference register
+   check_handoff fulmar_shard: fulmar_shard.lef: 1 of 1023 rectangles outside SIZE 141.21 BY 127.44, first 'OBS LVTN RECT 0.54 0.175 141.21 127.445 ;'
+   check_handoff fulmar_em: fulmar_em_fast.latency: no reference register for cfg_clk
+   check_handoff fulmar_em: fulmar_em.shift.sdc: core_clk reference u_route/request_key[137]_reg/CLK, but fulmar_em_slow.latency has u_route/request_mhash[23]_reg/CLK
+   check_handoff fulmar_em: fulmar_em.lef: 1 of 3174 rectangles outside SIZE 347.4 BY 299.976, first 'PIN VDD M9 RECT 344.8 -0.009 346.4 299.976 ;'
+   check_handoff: FAIL
 
 The ECO build is handed off by the same rules from its own databases and the
 updated kit's Liberty and extraction rules::
@@ -202,16 +223,130 @@ Port budgets and their reference
 ================================
 
 Every port budget of the top counts from the mean clock arrival at the top's
-own registers, not from the clock pin. The constraints take it from
-``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` provides (the
-constraints source it). It names as reference the register whose latency is
-nearest the mean, leaving out memories and partitions, and it is found again
-in each session. The hand-off sessions on top-route-5 took
-``g_port[3].u_hash/key[24]_reg`` for ``core_clk`` at every corner. The
-chip's tree must therefore treat the ``core_clk`` pin as a sink with the mean
-latency of the table above. The model's latest clock tree path lies 62 ps
-beyond the mean at SS, and balancing to it would clock the top's registers
-that much early.
+own registers, not from the clock pin. The repository's constraints take it
+from ``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` provides
+(the constraints source it). It names as reference the register whose
+latency is nearest the mean, leaving out memories and partitions. The flow's
+stages and sign-off resolve it again in each session, on their own database.
+The chip's tree must therefore treat the ``core_clk`` pin as a sink with the
+mean latency of the table above. The model's latest clock tree path lies
+62 ps beyond the mean at SS, and balancing to it would clock the top's
+registers that much early.
+
+The hand-off SDC carries the reference registers written in, so it needs no
+``sdc.tcl``. Each mode is resolved in a session of its own, which reads the
+slow corner's libraries and parasitics and then the mode's constraints with
+their driving cells, in the order sign-off uses. Each ``at_mean_arrival``
+call is replaced by the words that it returned, the ``source`` of
+``sdc.tcl`` is dropped, and ``set_propagated_clock [all_clocks]`` is added
+at the end, since ``at_mean_arrival`` propagates every clock on a built
+tree. The file's header names the constraint file, the database and the
+corner. On top-route-5 the top's budgets read::
+
+   set core_clock [list -clock [get_clocks core_clk] -reference_pin [get_pins {u_route/request_mhash[23]_reg/CLK}]]
+   set cfg_clock [list -clock [get_clocks cfg_clk] -reference_pin [get_pins {u_control.u_csr_cfg/aborts[15]_reg/CLK}]]
+
+Each corner's latency file names the register that ``at_mean_arrival``
+takes at that corner, found in the same way with that corner's libraries
+and parasitics. For the partition these are the registers that its sign-off
+took on route-6. They differ between corners, since many registers lie
+within a fraction of a picosecond of the mean. The hand-off SDC keeps the SS
+register at every corner. The table gives each register's latency against
+the mean at each corner on route-6 and top-route-5, as sign-off's session
+sees it (clock pin driven by ``BUFx2_ASAP7_75t_R``). At TT and FF the SS
+register of the top's ``core_clk`` arrives up to 2.9 ps before the mean, so
+there the hand-off SDC puts the ``core_clk`` budgets up to 2.9 ps earlier
+than the repository's constraints do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Corner's own register
+     - Its offset (ps)
+     - SS register's offset (ps)
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - SS
+     - ``g_lane[1].u_lane/u_queue/g_entry[7].stored[48]_reg``
+     - +0.02
+     - +0.02
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - TT
+     - ``g_lane[1].u_lane/read_request[100]_reg``
+     - -0.01
+     - +0.11
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - FF
+     - ``g_lane[0].u_lane/grant_key[55]_reg``
+     - -0.03
+     - +0.32
+   * - ``fulmar_em``
+     - ``core_clk``
+     - SS
+     - ``u_route/request_mhash[23]_reg``
+     - +0.01
+     - +0.01
+   * - ``fulmar_em``
+     - ``core_clk``
+     - TT
+     - ``u_route/request_key[137]_reg``
+     - 0.00
+     - -2.13
+   * - ``fulmar_em``
+     - ``core_clk``
+     - FF
+     - ``g_port[3].u_ingress/head_key[97]_reg``
+     - 0.00
+     - -2.92
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - SS, TT, FF
+     - ``u_control.u_csr_cfg/aborts[15]_reg``
+     - -3.49, -2.26, -1.43
+     - the same
+
+Read in a session on the same database at SS with the same parasitics, in
+sign-off's order, each hand-off SDC gave exactly the worst slack of the
+repository's constraints (route-6 and top-route-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup (ps)
+     - Hold (ps)
+     - From inputs, setup and hold (ps)
+     - To outputs, setup and hold (ps)
+   * - ``fulmar_shard``
+     - ``func``
+     - 9.316
+     - 28.046
+     - 140.274, 40.914
+     - 75.965, 112.211
+   * - ``fulmar_shard``
+     - ``shift``
+     - 3,009.461
+     - 28.046
+     - 3,009.461, 40.914
+     - 5,765.953, 112.211
+   * - ``fulmar_em``
+     - ``func``
+     - 8.915
+     - 9.784
+     - 892.194, 42.978
+     - 3,691.715, 133.877
+   * - ``fulmar_em``
+     - ``shift``
+     - 630.042
+     - 9.784
+     - 892.194, 42.978
+     - 5,691.716, 133.877
 
 For example, at SS on top-route-5 the top's registers take ``core_clk``
 574.6 ps after the pin on average. If the neighbouring pipeline's registers
@@ -372,8 +507,15 @@ The top's grid runs rails on M1 and M2, straps on M5 and M6 in the top's own
 regions, and M7, M8 and M9 straps over the whole die. M8 and M9 carry power
 only. The chip connects the supply on M9. The abstract also shows the rail
 and strap ends that meet the outline on M1, M2, M5, M6 and M8 as supply pin
-shapes, and its M9 pins reach up to 9 nm beyond the outline at the south and
-north edges.
+shapes.
+
+Every pin and obstruction rectangle of the abstract is clipped to the
+outline. The layout is unchanged, so its M9 straps still reach 9 nm below
+the south edge and 3 nm beyond the north edge, and one M1 and one M2 rail
+end reach 3 nm beyond the north edge. On top-route-5 these were 66 of the
+abstract's 3,174 rectangles. The chip's own metal near the top's edges must
+keep its spacing to these ends, which the GDS holds and the abstract does
+not show.
 
 Sign-off computed the drop at TT (0.70 V) on the bench workload's activity,
 with the memories at the project's estimates (3.0 mW for each 256x128 and
@@ -398,7 +540,8 @@ These were not checked:
 * the views of the current top build and of the ECO build, since neither
   has signed off yet (the top's figures here come from top-route-5);
 * reading the views into a chip-level timing or place-and-route tool;
-* the constraints outside this machine, where ``at_mean_arrival`` needs the
-  sign-off command's ``sdc.tcl``;
+* the hand-off constraints in any timer but OpenROAD's, in particular
+  whether it finds the reference registers by their names, which hold the
+  hierarchy divider because the netlist is flat (``\u_route/request_mhash[23]_reg``);
 * the GDS beyond its copy, since its checks are those of each level's
   sign-off run.

@@ -23,11 +23,13 @@ HANDOFF_LEVELS := fulmar_shard fulmar_em
 
 handoff_views = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .lef .v .func.sdc .shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner).latency))
+handoff_log = $(HANDOFF_OUT)/logs/$(1)_$(or $(3),$(2)).log
 handoff_session = LEVEL=$(1) DB=$(HANDOFF_BUILD)/$(1)/final.odb CORNER=$(2) OUT=$(HANDOFF_OUT)/$(1) \
+  $(if $(3),MODE=$(3) SDC_OUT=$(HANDOFF_OUT)/$(1)/$(1).$(3).sdc) \
   FLOW_HOME=$(FLOW_HOME) KIT_LIBS=$(HANDOFF_LIBS) KIT_RCX=$(HANDOFF_RCX) THREADS=$(HANDOFF_THREADS) \
   PARTITION_VIEWS=$(HANDOFF_OUT)/fulmar_shard \
   openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl \
-  > $(HANDOFF_OUT)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/$(1)_$(2).log; exit 1; }
+  > $(call handoff_log,$(1),$(2),$(3)) 2>&1 || { tail -20 $(call handoff_log,$(1),$(2),$(3)); exit 1; }
 
 # The top is timed with the partition's model at each corner, from the
 # partition's own hand-off.
@@ -38,13 +40,17 @@ $(HANDOFF_OUT)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/final.gds
 	mkdir -p $(HANDOFF_OUT)/$(1)
 	cp $$< $$@
 
-# abstract, netlist and constraints, in a session without a corner
-$(addprefix $(HANDOFF_OUT)/$(1)/$(1),.lef .v .func.sdc .shift.sdc) &: $(HANDOFF_BUILD)/$(1)/final.odb \
-    scripts/handoff_views.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+# abstract and netlist, in a session without a corner
+$(addprefix $(HANDOFF_OUT)/$(1)/$(1),.lef .v) &: $(HANDOFF_BUILD)/$(1)/final.odb scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_OUT)/logs
 	$(call handoff_session,$(1),none)
-	# the constraint copies keep their sources' dates
-	touch $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.func.sdc .shift.sdc)
+
+# Each mode's constraints with their reference registers written in, found in
+# a session of the mode's own on the slow corner's libraries and parasitics.
+$(HANDOFF_OUT)/$(1)/$(1).%.sdc: $(HANDOFF_BUILD)/$(1)/final.odb scripts/handoff_views.tcl constraints/$(1).%.sdc \
+    $(HANDOFF_OUT)/$(1)/$(1)_slow.spef $(subst %,slow,$(HANDOFF_INPUTS_$(1)))
+	mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_OUT)/logs
+	$(call handoff_session,$(1),slow,$$*)
 
 # One session a corner: with several corners loaded, every model gets the
 # slow corner's clock to output, which hides hold misses at the level above.

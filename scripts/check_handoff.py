@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Check a hand-off folder: every view present, and the netlist's ports in each model and abstract.
+"""Check a hand-off folder: every view present, the netlist's ports in each model and abstract, outlines and reference registers.
 
 usage: check_handoff.py HANDOFF_FOLDER LEVEL [LEVEL ...]
 """
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
 KIT_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 MEMORY = re.compile(r"^fakeram")
+MODES = ("func", "shift")
+SIGNOFF_ONLY = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival::|/opt/signoff")
+REFERENCE = re.compile(r"-clock\s+\[get_clocks\s+\{?([^\s{}\]]+)\}?\]\s+-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]")
 
 
 def expected_views(level):
@@ -87,6 +91,66 @@ def lef_missing(text, level, ports):
     return [port for port in ports if port not in pins]
 
 
+def lef_outside(text, level):
+    """Pin and obstruction rectangles of the level's macro that reach beyond its SIZE."""
+    match = re.search(rf"^\s*MACRO\s+{re.escape(level)}\s*$(.*?)^\s*END\s+{re.escape(level)}\s*$", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no MACRO {level}")
+    body = match.group(1)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    if not size:
+        raise ValueError("no SIZE")
+    width, height = (Decimal(value) for value in size.groups())
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    if origin and any(Decimal(value) != 0 for value in origin.groups()):
+        raise ValueError(f"ORIGIN {' '.join(origin.groups())}, not at 0 0")
+    outside = []
+    count = 0
+    owner = layer = None
+    for line in body.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("PIN", "OBS"):
+            owner = " ".join(words[:2])
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON"):
+            numbers = [word for word in words[1:] if word != ";"]
+            if numbers[:1] == ["MASK"]:
+                numbers = numbers[2:]
+            try:
+                values = [Decimal(word) for word in numbers]
+            except InvalidOperation:
+                raise ValueError(f"unparsed line '{line.strip()}'")
+            if (words[0] == "RECT" and len(values) != 4) or len(values) < 4 or len(values) % 2:
+                raise ValueError(f"unparsed line '{line.strip()}'")
+            count += 1
+            xs, ys = values[0::2], values[1::2]
+            if min(xs) < 0 or min(ys) < 0 or max(xs) > width or max(ys) > height:
+                outside.append(f"{owner} {layer} {' '.join(words)}")
+        elif words[0] in ("ITERATE", "VIA"):
+            raise ValueError(f"unparsed line '{line.strip()}'")
+    return outside, count, f"{size.group(1)} BY {size.group(2)}"
+
+
+def sdc_references(text):
+    """The reference register of each clock in a hand-off SDC, and the faults found."""
+    faults = []
+    found = SIGNOFF_ONLY.search(text)
+    if found:
+        faults.append(f"still uses {found.group(0)}")
+    references = {}
+    for clock, pin in REFERENCE.findall(text):
+        references.setdefault(clock, set()).add(pin)
+    if not references:
+        faults.append("names no reference register")
+    for clock, pins in sorted(references.items()):
+        if len(pins) > 1:
+            faults.append(f"{clock} has {len(pins)} reference registers, {sorted(pins)}")
+    return {clock: min(pins) for clock, pins in references.items()}, faults
+
+
 def check_level(folder, level, levels):
     faults = []
     for name in expected_views(level):
@@ -111,6 +175,7 @@ def check_level(folder, level, levels):
         if module not in levels:
             faults.append(f"{level}.v: instantiates {module}, which is not handed off beside it")
 
+    references = {}
     for corner in CORNERS:
         name = f"{level}_{corner}.lib"
         try:
@@ -126,8 +191,26 @@ def check_level(folder, level, levels):
         if f'*DESIGN "{level}"' not in head:
             faults.append(f"{name}: no *DESIGN \"{level}\" line")
         name = f"{level}_{corner}.latency"
-        if not re.search(r"^core_clk registers \d+ mean [0-9.]+", (folder / name).read_text(), re.M):
+        text = (folder / name).read_text()
+        if not re.search(r"^core_clk registers \d+ mean [0-9.]+", text, re.M):
             faults.append(f"{name}: no core_clk mean latency")
+        clocks = re.findall(r"^(\S+) registers ", text, re.M)
+        references[corner] = dict(re.findall(r"^(\S+) reference (\S+)\s*$", text, re.M))
+        for clock in clocks:
+            if clock not in references[corner]:
+                faults.append(f"{name}: no reference register for {clock}")
+
+    # The hand-off constraints hold the registers that at_mean_arrival took at
+    # the slow corner. The other corners usually take other registers near
+    # their own mean, so their files need only name one.
+    for mode in MODES:
+        name = f"{level}.{mode}.sdc"
+        chosen, sdc_faults = sdc_references((folder / name).read_text())
+        faults += [f"{name}: {fault}" for fault in sdc_faults]
+        for clock, pin in sorted(chosen.items()):
+            slow = references["slow"].get(clock)
+            if pin != slow:
+                faults.append(f"{name}: {clock} reference {pin}, but {level}_slow.latency has {slow or 'none'}")
 
     try:
         missing = lef_missing((folder / f"{level}.lef").read_text(), level, ports)
@@ -136,8 +219,17 @@ def check_level(folder, level, levels):
         faults.append(f"{level}.lef: {error}")
     if missing:
         faults.append(f"{level}.lef: lacks {len(missing)} of {len(ports)} ports, first {missing[:3]}")
+    if missing is not None:
+        try:
+            outside, count, size = lef_outside((folder / f"{level}.lef").read_text(), level)
+            if outside:
+                faults.append(f"{level}.lef: {len(outside)} of {count} rectangles outside SIZE {size}, first '{outside[0]}'")
+        except ValueError as error:
+            faults.append(f"{level}.lef: {error}")
     if not faults:
         print(f"check_handoff {level}: {len(expected_views(level))} views, {len(ports)} ports in every model and the abstract")
+        print(f"check_handoff {level}: abstract inside its outline, constraints on the slow corner's reference registers "
+              + ", ".join(f"{clock} {pin}" for clock, pin in sorted(references["slow"].items())))
     return faults
 
 

@@ -1,13 +1,18 @@
-# Hand-off views of one level, one corner a session (CORNER=none for the corner-free views)
+# Hand-off views of one level: one session a corner, one a mode (MODE), and CORNER=none
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set out $::env(OUT)
+set views_script [file normalize [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set cell_libs [expr {[info exists ::env(KIT_LIBS)] ? $::env(KIT_LIBS) : "$platform/lib/NLDM"}]
 set rules [expr {[info exists ::env(KIT_RCX)] ? $::env(KIT_RCX) : "$platform/rcx_patterns.rules"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 if {$corner ni {slow typical fast none}} {
   error "CORNER must be slow, typical, fast or none, not '$corner'"
+}
+if {$mode ni {"" func shift} || ($mode ne "" && $corner eq "none")} {
+  error "MODE must be func or shift, with a corner, not '$mode' at '$corner'"
 }
 file mkdir $out
 
@@ -31,6 +36,11 @@ proc read_libraries {corner} {
   }
   read_liberty [need $::platform/lib/NLDM/fakeram_256x128.lib]
   read_liberty [need $::platform/lib/NLDM/fakeram7_256x32.lib]
+
+  # a hardened partition inside the level by its own model at the same corner
+  foreach partition [lsort -unique $::partitions] {
+    read_liberty [need $::env(PARTITION_VIEWS)/${partition}_$corner.lib]
+  }
 }
 
 read_db [need $::env(DB)]
@@ -39,7 +49,7 @@ if {[$block getName] ne $level} {
   error "$::env(DB) holds [$block getName], not $level"
 }
 
-# A hardened partition inside the level is read by its own model at the same corner.
+# hardened partitions
 set partitions {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -65,44 +75,36 @@ if {$corner eq "none"} {
 
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
-  # Rails and straps that stand half outside the outline push the blocked
-  # layers past it and over the outer ends of the edge pins, so the
-  # obstructions are clipped to the outline.
+  # Rails and straps that stand half outside the outline push the supply pins
+  # and the blocked layers past it, and over the outer ends of the edge pins,
+  # so every pin and obstruction rectangle is clipped to the outline.
   set file [open $out/$level.lef]
   set lines [split [read $file] \n]
   close $file
   if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [join $lines] -> width height]} {
     error "$out/$level.lef has no SIZE"
   }
-  set obstruction 0
   set clipped {}
+  set moved 0
   foreach line $lines {
-    if {[string trim $line] eq "OBS"} {
-      set obstruction 1
-    }
-    if {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set line [format "%sRECT  %s %s %s %s ;" $indent [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
-        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+        incr moved
+      }
+      set box [list [expr {max($x0, 0)}] [expr {max($y0, 0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+      if {[lindex $box 0] >= [lindex $box 2] || [lindex $box 1] >= [lindex $box 3]} {
+        error "$out/$level.lef: $line lies outside the outline"
+      }
+      set line [format "%sRECT  %s %s %s %s ;" $indent {*}$box]
     }
     lappend clipped $line
   }
   set file [open $out/$level.lef w]
   puts -nonewline $file [join $clipped \n]
   close $file
-
-  # The constraints as sign-off reads them. Their port budgets count from the
-  # mean clock arrival at the level's own registers, which the sign-off
-  # command's sdc.tcl finds in the integrator's session.
-  foreach mode {func shift} {
-    file copy -force [need constraints/$level.$mode.sdc] $out/$level.$mode.sdc
-  }
-  puts "handoff $level: netlist, abstract and constraints written to $out"
+  puts "handoff $level: $moved rectangles of the abstract clipped to the outline"
+  puts "handoff $level: netlist and abstract written to $out"
   exit
-}
-
-read_libraries $corner
-foreach partition [lsort -unique $partitions] {
-  read_liberty [need $::env(PARTITION_VIEWS)/${partition}_$corner.lib]
 }
 
 set routed 0
@@ -115,6 +117,92 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "$::env(DB) is not routed; hand-off views come from a routed database only"
 }
+
+# A mode's constraints are read as sign-off reads them, after the parasitics
+# and with their driving cells, so at_mean_arrival takes the reference
+# register that sign-off takes. With SDC_OUT, the constraints are written there
+# with each of these calls replaced by its answer, for tools without sdc.tcl.
+if {$mode ne ""} {
+  read_libraries $corner
+  read_spef [need $out/${level}_$corner.spef]
+  set ::clock_tree_built 1
+  set source constraints/$level.$mode.sdc
+  read_sdc [need $source]
+
+  set references {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.+)$} $key -> clock pin
+    if {[dict exists $references $clock]} {
+      error "$source takes two reference registers for $clock"
+    }
+    dict set references $clock $pin
+    puts "handoff $level $mode $corner: $clock reference $pin"
+  }
+  if {![info exists ::env(SDC_OUT)]} {
+    exit
+  }
+
+  set file [open $source]
+  set lines [split [read $file] \n]
+  close $file
+  set resolved [list \
+    "# Written by scripts/handoff_views.tcl from $source." \
+    "# The port budgets' reference registers were measured on $::env(DB)" \
+    "# at the $corner corner with ${level}_$corner.spef." \
+    ""]
+  set propagated 0
+  foreach line $lines {
+    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} continue
+    dict for {clock pin} $references {
+      set call "\[at_mean_arrival $clock\]"
+      if {[string first $call $line] < 0} continue
+      set propagated 1
+      set line [string map [list $call "\[list -clock \[get_clocks $clock\] -reference_pin \[get_pins {$pin}\]\]"] $line]
+    }
+    lappend resolved $line
+  }
+
+  # at_mean_arrival propagated every clock, since the tree is built
+  if {$propagated} {
+    lappend resolved "# clocks over the routed tree" "set_propagated_clock \[all_clocks\]" ""
+  }
+  set text [join $resolved \n]
+  if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|/opt/signoff} $text word]} {
+    error "$source: $word left in the hand-off constraints"
+  }
+  set file [open $::env(SDC_OUT) w]
+  puts -nonewline $file $text
+  close $file
+  puts "handoff $level $mode: constraints written to $::env(SDC_OUT)"
+  exit
+}
+
+# Extraction runs in a session of its own, as in the flow's repair stage.
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics.
+set spef $out/${level}_$corner.spef
+set file [file tempfile script extract.tcl]
+puts $file "read_db [file normalize $::env(DB)]"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file [file normalize [need $rules]]"
+puts $file "write_spef [file normalize $spef]"
+close $file
+file delete -force $spef
+exec openroad -no_init -no_splash -threads $threads -exit $script >@ stdout 2>@ stderr
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "extraction wrote no parasitics"
+}
+file delete $script
+
+# the reference registers that sign-off takes at this corner, from a mode session
+set report [exec env -u SDC_OUT MODE=func openroad -no_init -no_splash -threads $threads -exit $views_script 2>@ stderr]
+puts $report
+set references {}
+foreach {match clock pin} [regexp -all -inline -line {: (\S+) reference (\S+)$} $report] {
+  dict set references $clock $pin
+}
+
+read_libraries $corner
 
 # The constraints without driving cells, which would count in every arc of
 # the model. The model's setup, hold and latency figures are scalar, taken at
@@ -135,10 +223,6 @@ close $file
 close $constraints
 read_sdc $sdc_copy
 file delete $sdc_copy
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock pin
-  puts "handoff $level $corner: $clock budgets count from $pin"
-}
 set data_inputs [all_inputs -no_clocks]
 set data_names [lmap port $data_inputs {get_full_name $port}]
 set clock_ports [lmap port [all_inputs] {expr {[get_full_name $port] in $data_names ? [continue] : $port}}]
@@ -148,22 +232,6 @@ set_input_transition $clock_slew $clock_ports
 # scan_en stays free, so the model also carries the shift mode's arcs
 unset_case_analysis [get_ports scan_en]
 
-# Extraction runs in a session of its own, as in the flow's repair stage.
-# The kit has one set of extraction rules, so every corner gets the same
-# parasitics.
-set spef $out/${level}_$corner.spef
-set file [file tempfile script extract.tcl]
-puts $file "read_db [file normalize $::env(DB)]"
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file "extract_parasitics -ext_model_file [file normalize [need $rules]]"
-puts $file "write_spef [file normalize $spef]"
-close $file
-file delete -force $spef
-exec openroad -no_init -no_splash -threads $threads -exit $script >@ stdout 2>@ stderr
-if {![file exists $spef] || [file size $spef] == 0} {
-  error "extraction wrote no parasitics"
-}
-file delete $script
 read_spef $spef
 
 # the level above adds its own source latency
@@ -216,6 +284,10 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies 0] [lindex $latencies end]]
   puts $file $line
   puts "handoff $level $corner: $line ps"
+  if {![dict exists $references $clock]} {
+    error "the functional constraints take no reference register for $clock at $corner"
+  }
+  puts $file "$clock reference [dict get $references $clock]"
 }
 close $file
 puts "handoff $level $corner: timing model and parasitics written to $out"
