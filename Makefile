@@ -253,10 +253,13 @@ OWN_CHECKS := check-floorplan-fulmar_shard check-floorplan-fulmar_em vt-share-fi
 # Each level's rule is written out: make skips pattern rules for targets
 # named .PHONY, and a pattern here left `make signoff-LEVEL` doing nothing.
 .PHONY: signoff own-checks
+# SIGNOFF_ARGS passes options to every full sign-off run: --record renews
+# runs/signoff.csv from the same runs, --release applies the release bars.
+SIGNOFF_ARGS ?=
 define signoff_level
 .PHONY: signoff-$(1)
 signoff-$(1): final-$(1)
-	signoff run signoff/$(1).toml -j 8
+	signoff run signoff/$(1).toml -j 8 $(SIGNOFF_ARGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 

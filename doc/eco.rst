@@ -321,7 +321,7 @@ The same script repairs the top (``make kit-eco-fulmar_em``, written to
   (``ECO_VIEWS``, the views that ``mk/eco.mk`` writes from the partition's
   ECO database on the updated kit);
 - its router holds every net that a round did not change (``ECO_ROUTER=held``,
-  ``eco/keep_wires.tcl``): the net's wire is marked ``FIXED`` before the
+  ``flow/common/keep_wires.tcl``, which the top's repair stage shares): the net's wire is marked ``FIXED`` before the
   detailed route and ``ROUTED`` after it, so the router routes around it
   and never rips it up. Nets whose M1 or M2 wires run over a changed cell
   are left to the router, and nets with a latent wire end on a pin (the

@@ -749,6 +749,13 @@ far side, are routed anew, since the router takes such an end for a
 connection to the pin and stops with DRT-1231 (run record "Routing again on
 the routed top").
 
+The top's repair stage works on the routed, extracted database. It swaps
+Vt flavours first, which keeps every wire, and where setup, hold or slew
+still misses after the swaps it runs one round of sizing, buffering and
+routing again under these rules. The round's slew repair aims at 10% under
+the libraries' 320 ps for every net. It does not yet aim at a partition
+pin's own 150 ps limit, which the placement stage's pin buffers meet.
+
 Scan
 ====
 

@@ -13,7 +13,7 @@ foreach name {FLOW_HOME FLOW_LEVEL FLOW_INPUT FLOW_OUTPUT FLOW_REPORTS KIT_UPDAT
   }
 }
 set kit $::env(KIT_UPDATE)
-source [file join [file dirname [info script]] keep_wires.tcl]
+source flow/common/keep_wires.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(FLOW_REPORTS)
 set base [file rootname $::env(FLOW_OUTPUT)]
@@ -452,8 +452,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # setup with SLVT allowed, then hold with scan_en free
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $banned]
-  # No buffer is removed, so every signed-off instance stays.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  # No buffer is removed, so every signed-off instance stays. Nor are pins
+  # swapped or gates cloned: either moves loads between nets on cells that
+  # keep their master and place, whose kept wires would then join the wrong
+  # pins.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   restrict
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
@@ -551,12 +554,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts $line
     lappend summary $line
   }
+  set signatures [wires_signatures $held]
   detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
   set router_violations [detailed_route_num_drvs]
+  set moved [wires_changed $signatures]
   wires_retype $held ROUTED
-  set line "round $round, detailed route: $router_violations violations"
+  set line "round $round, detailed route: $router_violations violations; [expr {[dict size $signatures] - [llength $moved]}] held wires kept exactly"
   puts $line
   lappend summary $line
+  if {[llength $moved]} {
+    error "eco: the router changed [llength $moved] held wires: [lrange $moved 0 9]"
+  }
   if {$router_violations > 0} {
     write_db $reports/eco_round${round}_failed.odb
     error "eco: detailed route left $router_violations violations; see $reports/eco_drc_$round.rpt"

@@ -18,7 +18,7 @@ set start [clock seconds]
 
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
-source eco/keep_wires.tcl
+source flow/common/keep_wires.tcl
 set partition_views [env_or ROUND_VIEWS $partition_views]
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
 read_liberty -corner fast $partition_views/fulmar_shard_fast.lib
@@ -30,15 +30,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_wire_rc -signal -layer $signal_rc_layer
 set ::clock_tree_built 1
 
-# wire fingerprints before
-proc wire_signature {wire} {
-  set length [$wire length]
-  set data {}
-  for {set i 0} {$i < $length} {incr i} {
-    append data [$wire getOpcode $i] , [$wire getData $i] {;}
-  }
-  return [list $length [zlib crc32 $data]]
-}
+# wire fingerprints before (wire_signature: flow/common/keep_wires.tcl)
 set signatures {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

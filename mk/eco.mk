@@ -8,7 +8,7 @@ ECO_SHARD_START := $(BUILD)/fulmar_shard
 ECO_THREADS := 3
 
 # The router's result follows the thread count, so the count is stamped too.
-ECO_SHARD_INPUTS := $(ECO_SHARD_START)/final.odb eco/kit_eco.tcl eco/keep_wires.tcl flow/fulmar_shard/settings.tcl \
+ECO_SHARD_INPUTS := $(ECO_SHARD_START)/final.odb eco/kit_eco.tcl flow/common/keep_wires.tcl flow/fulmar_shard/settings.tcl \
   $(call flow_sdc,fulmar_shard) $(KIT_FILES)
 
 $(ECO_SHARD)/eco.md5: $(ECO_SHARD_INPUTS) FORCE
@@ -73,7 +73,7 @@ $(ECO_SHARD_VIEWS) &: $(ECO_SHARD)/views.md5 | $(ECO_SHARD)/final.odb
 kit-eco-fulmar_shard: $(ECO_SHARD)/final.odb $(ECO_SHARD)/final.gds $(ECO_SHARD)/synth.v $(ECO_SHARD_VIEWS)
 
 signoff-eco-fulmar_shard: kit-eco-fulmar_shard
-	signoff run signoff/fulmar_shard_eco.toml -j 4
+	signoff run signoff/fulmar_shard_eco.toml -j 4 $(SIGNOFF_ARGS)
 
 # banned instances left in the ECO database
 banned-eco-fulmar_shard: $(ECO_SHARD)/final.odb $(KIT_UPDATE)/dont_use.txt
@@ -84,7 +84,7 @@ banned-eco-fulmar_shard: $(ECO_SHARD)/final.odb $(KIT_UPDATE)/dont_use.txt
 ECO_TOP := $(BUILD)/eco/fulmar_em
 ECO_TOP_START := $(BUILD)/fulmar_em
 ECO_TOP_THREADS := $(THREADS_fulmar_em_eco)
-ECO_TOP_INPUTS := $(ECO_TOP_START)/final.odb eco/kit_eco.tcl eco/keep_wires.tcl flow/fulmar_em/settings.tcl \
+ECO_TOP_INPUTS := $(ECO_TOP_START)/final.odb eco/kit_eco.tcl flow/common/keep_wires.tcl flow/fulmar_em/settings.tcl \
   $(call flow_sdc,fulmar_em) $(KIT_FILES) $(ECO_SHARD)/views/fulmar_shard_slow.lib $(ECO_SHARD)/views/fulmar_shard_fast.lib
 
 $(ECO_TOP)/eco.md5: $(ECO_TOP_INPUTS) FORCE
@@ -111,7 +111,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SHARD)/final.gds | $(ECO_TOP)/f
 kit-eco-fulmar_em: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v
 
 signoff-eco-fulmar_em: kit-eco-fulmar_em
-	signoff run signoff/fulmar_em_eco.toml -j 8
+	signoff run signoff/fulmar_em_eco.toml -j 8 $(SIGNOFF_ARGS)
 
 banned-eco-fulmar_em: $(ECO_TOP)/final.odb $(KIT_UPDATE)/dont_use.txt
 	BANNED_DB=$< BANNED_LIST=$(KIT_UPDATE)/dont_use.txt openroad -exit -no_init -no_splash eco/count_banned.tcl

@@ -279,6 +279,16 @@ produce the figure.
      - 0 router violations
      - -
      - top_eco_drt.rst
+   * - top-repair-1
+     - fulmar_em
+     - the flow's top repair stage with its held round, in a scratch folder on top-route-6's routed database: Vt swaps (22), then one round (9 hold buffers, 18 nets routed again, 20 with a latent wire end routed anew, 23 over a changed cell left to the router) with 0 router violations; 37,853 held nets kept every wire; the 64 partition pins over 150 ps stay, since the round aims at 320 ps
+     - +3.5
+     - 0
+     - +10.2 (FF, from +7.6)
+     - -
+     - 0 router violations
+     - -
+     - top_eco_drt.rst
    * - top-eco-t1, t2
      - fulmar_em
      - trials of the kit-update ECO on top-route-6 (no banned instance; setup -39.2 ps on the raised capacitance): GRT-0116 at the incremental route, then with every net held the router stayed at 11 M2 violations; stopped

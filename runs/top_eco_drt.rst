@@ -182,7 +182,7 @@ Holding the untouched nets (top-eco-drt-4 to 6)
 
 The router reads a net whose wire starts with a ``FIXED`` path as fixed: it
 routes around its shapes and never rips it up (``io::Parser`` in the
-router's reader marks such a net fixed). ``eco/keep_wires.tcl`` writes a
+router's reader marks such a net fixed). ``eco/keep_wires.tcl`` (now ``flow/common/keep_wires.tcl``) writes a
 net's wire again with the other wire type, path by path through the
 database's wire decoder and encoder, and compares the new opcode and data
 streams with the old ones: anything but the paths' wire-type bits stops the
@@ -273,11 +273,62 @@ Change for the repair stage (rounds 4 to 6)
 -------------------------------------------
 
 The kit-update ECO's script (``eco/kit_eco.tcl``) routes the top this way
-(``ECO_ROUTER=held``), with the procedures of ``eco/keep_wires.tcl``. The
-flow's own repair stage at the top (``flow/fulmar_em/eco.tcl``) still works
-by Vt swaps alone: it is an input of the signed-off build, and changing it
-would rebuild that build from the repair stage. The specification states
-the rule for routing again, in "Timing closure rules".
+(``ECO_ROUTER=held``), with the procedures now in
+``flow/common/keep_wires.tcl``. The specification states the rule for
+routing again, in "Timing closure rules".
+
+The top's repair stage (run top-repair-1)
+-----------------------------------------
+
+The flow's own repair stage at the top (``flow/fulmar_em/eco.tcl``) now
+routes again the same way. It swaps Vt flavours first, and where setup,
+hold or slew still misses it runs one round of the shared repair
+(``flow/common/eco.tcl``) with three additions: the nets with a latent wire
+end lose their wires ahead of the incremental global route, which allows
+congestion; every other wired net is held ``FIXED`` through the detailed
+route, but for those whose M1 or M2 wires run over a changed cell; and the
+round's setup repair may size and buffer only (no pin swap, clone or buffer
+removal, each of which moves loads between nets on cells whose held wires
+would then join the wrong pins). Each held wire's opcode and data streams
+are checked after the route, and a changed one stops the stage.
+
+The stage ran on top-route-6's routed database in a scratch folder
+(``FLOW_INPUT=build/fulmar_em/10_droute.odb``, 12 threads, 2026-12-25, 05:57
+to 06:51), before the last two additions (the check of held wires and the
+restriction of the setup moves). That database misses slew on the 64
+partition input pins, which the Vt swaps cannot mend, so the round ran.
+From the stage's summary:
+
+.. code-block:: text
+
+   routed, extracted: setup -21.6 ps (TNS -26.8) at slow, hold 7.6 ps at fast with scan_en free, 65 slew violations
+   Vt swaps on the routed wires: 22 instances, 1 of them drivers of nets over the slew limit
+   after the Vt swaps: setup 3.5 ps (TNS 0.0) at slow, hold 7.6 ps at fast with scan_en free, 64 slew violations
+   round 1: 16 drivers of nets over the slew limit, 0 sized up, 0 given a buffer
+   round 1: 9 instances new, resized or moved; 18 nets routed again
+   round 1: 20 nets with a latent wire end routed anew
+   round 1: 37853 nets held in place, 23 with wires over a changed cell left to the router
+   round 1, detailed route: 0 violations
+   round 1, extracted: setup 3.5 ps (TNS 0.0) at slow, hold 10.2 ps at fast with scan_en free, 64 slew violations
+
+The round added nine hold buffers. The router went from 59 violations
+after its first iteration to 1, then 0, in 33 minutes at 12 threads beside
+the clean build's detailed routing (peak 24.3 GB). The wires of every net in the input and output databases were
+compared afterwards by their opcode and data streams: 37,878 of the 37,905
+wired nets are unchanged, which includes all 37,853 held nets; the 27 that
+changed are among the 52 routed again or left to the router, and the 9 new
+nets are the buffers' outputs.
+
+Two things the round did not do. It did not mend the 64 partition pins,
+since its slew repair aims at 10% under the libraries' 320 ps and these
+nets reach 242 ps against the pins' 150 ps; the placement stage's pin
+buffers meet that limit in the current flow. And setup stayed at +3.5 ps
+against the stage's 12 ps aim: the resizer found no sizing or buffering
+move on the paths left after the Vt swaps.
+
+The check of held wires was seen to report a changed wire: on the
+partition's final database, a wire retyped ``FIXED`` and a destroyed wire
+were each reported, and the wire retyped back to ``ROUTED`` was not.
 
 What was not checked (rounds 4 to 6)
 ------------------------------------
@@ -285,6 +336,7 @@ What was not checked (rounds 4 to 6)
 Only round 6 ran to its end, once, on top-route-5's database; the held
 router has not yet finished inside the ECO stage. The latent-end finder has
 been seen to find ends on two databases but not to report none on a database
-without them. The comparison of ``eco/keep_wires.tcl`` was seen to fail on
-wrong re-encodings, not on a wire that the router changed; round 6's
-comparison of kept wires uses the opcode and data streams of each wire.
+without them. The comparison in ``wire_retype`` was seen to fail on wrong
+re-encodings; the check of held wires after the route (added after round 6
+and top-repair-1) was seen to fail on a retyped and a destroyed wire, not on
+a wire that the router changed, since no run has changed one.

@@ -1,4 +1,4 @@
-# Top repair on the routed, extracted database, by Vt swaps alone
+# Top repair on the routed, extracted database: Vt swaps, then a round of sizing, buffering and routing again where they leave a miss
 source flow/common/open.tcl
 source flow/fulmar_em/settings.tcl
 read_liberty -corner slow $partition_views/fulmar_shard_slow.lib
@@ -9,22 +9,90 @@ set eco_slew_margin 10
 # this stage read +3.5 ps at the slow corner on its own extraction, and
 # sign-off -0.4 ps on lk3_rsp_tag[4], an output path.
 set setup_margin 12
-# No round of sizing, buffering and routing again: at the top, the router's
-# incremental passes stopped each time on a pin without an access point
-# ([ERROR DRT-1231], lk2_rsp_tag[0]_reg/SI and g_port[1].u_hash/key[70]_reg/D
-# in the fourth run, g_port[2].u_hash/key[50]_reg/D in the fifth), and
-# destroying that instance's wires and routing again did not end it.
-set eco_rounds 0
+# Where the Vt swaps leave a miss, one round sizes, buffers and routes
+# again, with every net that the round does not change held in place. The
+# stock router's incremental passes stopped at the top on pins without an
+# access point ([ERROR DRT-1231]) in three runs: the first route had left
+# wire ends on gcell lines over unchanged flops' pins, away from their
+# access points. Holding and routing again are described in
+# flow/common/keep_wires.tcl.
+set eco_rounds 1
+source flow/common/keep_wires.tcl
 # Vt swaps on the routed wires: the kit's flavours of a cell share one
 # layout but for the implant layers, so no wire changes
 set eco_vt_first 1
 
-# Every routed net keeps its wires through this stage.
+# Every routed net keeps a wire through this stage, routed again or not.
 set wired_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
-    lappend wired_nets $net
+    lappend wired_nets [$net getName]
   }
+}
+
+# The round's routing, held. The round (flow/common/eco.tcl) records each
+# instance in the dictionary "before" and each net whose wire it destroyed
+# in "nets". Ahead of the incremental global route, the nets with a latent
+# wire end lose their wires as well, so that they get new guides; the
+# guides are laid with the congestion allowed, since the signed-off top
+# fills some gcells beside the partitions' pins to capacity (GRT-0116 on
+# the kit-update ECO's first trial), and the detailed router is the judge.
+# The detailed router then routes around every other wired net, marked
+# FIXED, but for the nets whose M1 or M2 wires run over a changed cell.
+rename global_route ::fulmar_global_route
+proc global_route {args} {
+  if {"-end_incremental" ni $args} {
+    return [::fulmar_global_route {*}$args]
+  }
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach hit [latent_wire_ends] {
+    set net [$block findNet [lindex $hit 1]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set ::nets [$net getName] $net
+      incr cleared
+    }
+  }
+  set line "round $::round: $cleared nets with a latent wire end routed anew"
+  puts $line
+  lappend ::summary $line
+  return [::fulmar_global_route -allow_congestion {*}$args]
+}
+rename detailed_route ::fulmar_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    lappend changed $inst
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $::nets [$net getName]]} {
+      lappend candidates $net
+    }
+  }
+  set free {}
+  foreach net [nets_over_instances $candidates $changed] {
+    dict set free [$net getName] 1
+  }
+  set held [lmap net $candidates {expr {[dict exists $free [$net getName]] ? [continue] : $net}}]
+  set line "round $::round: [wires_retype $held FIXED] nets held in place, [dict size $free] with wires over a changed cell left to the router"
+  puts $line
+  lappend ::summary $line
+  set signatures [wires_signatures $held]
+  catch {::fulmar_detailed_route {*}$args} result options
+  set moved [wires_changed $signatures]
+  wires_retype $held ROUTED
+  if {[dict get $options -code] == 0 && [llength $moved]} {
+    error "the router changed [llength $moved] held wires: [lrange $moved 0 9]"
+  }
+  set line "round $::round: [expr {[dict size $signatures] - [llength $moved]}] held wires kept exactly"
+  puts $line
+  lappend ::summary $line
+  return -options $options $result
 }
 
 # The shared stage's setup repair by Vt (repair_timing -sequence vt_swap)
@@ -35,9 +103,15 @@ foreach net [[ord::get_db_block] getNets] {
 # corner, cells take the next faster flavour of themselves, nearest the
 # endpoint first, while the endpoint gains and hold at the fast corner
 # (scan_en free) stays at or above its figure before.
+# In the round, setup repair may size and buffer only. A pin swap, a clone
+# or a removed buffer moves loads between nets on cells that keep their
+# master and place, whose held wires would then join the wrong pins.
 rename repair_timing ::fulmar_repair_timing
 proc repair_timing {args} {
   set at [lsearch -exact $args -sequence]
+  if {$at < 0 && "-setup" in $args} {
+    return [::fulmar_repair_timing {*}$args -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+  }
   if {$at < 0 || [lindex $args [expr {$at + 1}]] ne "vt_swap"} {
     return [::fulmar_repair_timing {*}$args]
   }
@@ -149,10 +223,12 @@ dict for {name master} $swapped_hold {
 lappend summary "Vt swaps for hold: [dict size $swapped_hold] instances to slower flavours on [expr {[llength $hold_paths] / 2}] paths under $hold_target ps"
 lappend summary [figures "after the Vt swaps for hold"]
 
+# A net that a repair removed with its buffer has no wire to keep.
 set unwired {}
-foreach net $wired_nets {
-  if {[$net getWire] eq "NULL"} {
-    lappend unwired [$net getName]
+foreach name $wired_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    lappend unwired $name
   }
 }
 if {[llength $unwired]} {

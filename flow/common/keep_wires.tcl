@@ -98,6 +98,40 @@ proc wire_retype {net type} {
   return [llength $ops]
 }
 
+# A wire's opcode and data streams, as their length and a checksum
+proc wire_signature {wire} {
+  set length [$wire length]
+  set data {}
+  for {set i 0} {$i < $length} {incr i} {
+    append data [$wire getOpcode $i] , [$wire getData $i] {;}
+  }
+  return [list $length [zlib crc32 $data]]
+}
+
+# Each net's wire signature, by name
+proc wires_signatures {nets} {
+  set signatures {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      dict set signatures [$net getName] [wire_signature [$net getWire]]
+    }
+  }
+  return $signatures
+}
+
+# Nets whose wire has gone or differs from its signature
+proc wires_changed {signatures} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name signature} $signatures {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 # Mark routed signal and clock nets FIXED or ROUTED; returns the count
 proc wires_retype {nets type} {
   set count 0
