@@ -70,13 +70,44 @@ the logs:
        694, 337, 214, 168, 124, 89, 62, 36 and 8 after the twelfth; the
        last iterations ran on one worker each (about 20 minutes each)
 
-State when this record was written (2026-12-25, 04:50)
+Detailed routing and its miss (2026-12-25)
+------------------------------------------
+
+The session that started the build ended during the top's detailed routing,
+which stopped it. The next ``make signoff`` in the same clone, pulled first to
+commit 13645a5 (no stage input changed since d4b97c3), went on from the
+global-routed database at 05:00. The detailed routing ran again from its
+start at 12 threads and ended at 08:35, after 3 hours 35 minutes, with 4
+violations (peak 21.6 GB)::
+
+   detailed route: 4 violations
+   Error: droute.tcl, 6 detailed route left 4 violations; see build/fulmar_em/reports/10_droute_drc.rpt
+
+Its iterations did not repeat the first attempt's (17,473 violations after
+the first iteration against 20,661; 36 after the twelfth against 8), though
+the input and the thread count were the same. The four violations are two
+shorts and two spacing violations on M2 and M3 at the south edge, between
+the pins ``scan_in[3]`` and ``csr_wdata[24]`` and the shadow memories
+``u_control.u_rebuild/u_shadow1/u_mem`` and ``u_shadow0/u_mem``. The pin
+``scan_in[3]`` overlaps the memory's outline by 8 nm and ``csr_wdata[24]``
+stands 10 nm from it, against the 0.3 um that the placement stage keeps
+between south pins and a macro reaching the south edge. The cause is a
+regression in the top's placement stage at commit 2317d7b: its exclusion
+loop, meant for every macro at the south edge, was narrowed to the partition
+copies, so the memories lost their exclusions. The top's floorplan check
+(``scripts/check_floorplan.tcl``) names both pins on the routed database; it
+runs among the own checks after sign-off, so it had not run. Top-route-6 was
+placed before that commit, and its pins stand 0.298 and 0.316 um clear.
+
+The placement stage now excludes every macro again and stops when a south
+signal pin stands closer than the clearance to a macro (28 such pins on
+clean-1's database, none on top-route-5's). The change redoes the top from
+placement. The failed database and its router report are kept in the build
+folder as ``10_droute_failed.odb``.
+
+State when this record was written (2026-12-25, 08:50)
 ------------------------------------------------------
 
-The top's detailed routing had not ended, so the top's repair stage,
-finish, GDS and sign-off, the own checks and the ECO part of the recipe had
-not run. The session that started the build ends before the rest can run,
-which stops the build; its folder keeps every finished stage, and the next
-``make signoff`` in the same clone goes on from the top's global-routed
-database, since every stage's stamp follows content. This is not yet a
-clean build with SIGNOFF PASS at both levels.
+The top's stages from placement are being built again at the commit that
+fixes the pins; the partition's stages and views are unchanged. This is not
+yet a clean build with SIGNOFF PASS at both levels.

@@ -97,7 +97,7 @@ set middle [expr {($column_west + $column_east) / 2}]
 # excluded with pin_macro_clearance on both sides.
 set exclusions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fulmar_shard"} continue
+  if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box yMin] > [[$block getDieArea] yMin]} continue
   set low [expr {max(0.0, double([$box xMin]) / $dbu - $pin_macro_clearance)}]
@@ -110,6 +110,31 @@ set_io_pin_constraint -pin_names [get_ports {core_clk cfg_clk core_rst_n cfg_rst
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:[expr {$middle + 1}]-[expr {$column_east - 1}]
 place_pins -hor_layers $west_layers -ver_layers $south_layers -corner_avoidance 1.0 -min_distance 1 -min_distance_in_tracks \
   {*}$exclusions
+
+# Every south pin clear of the excluded macros. Clean-1 lost its detailed
+# routing to two pins at the shadow memories' edges, after the exclusions
+# had been narrowed to the partitions by mistake.
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[$pin_box yMin] > [[$block getDieArea] yMin]} continue
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] > [[$block getDieArea] yMin]} continue
+        set gap [expr {max([$box xMin] - [$pin_box xMax], [$pin_box xMin] - [$box xMax]) / double($dbu)}]
+        if {$gap < $pin_macro_clearance - 0.01} {
+          lappend crowded "[$bterm getName] [format %.3f $gap] um from [$inst getName]"
+        }
+      }
+    }
+  }
+}
+if {[llength $crowded]} {
+  error "south pins within $pin_macro_clearance um of a macro: [join $crowded {; }]"
+}
 
 # Fences for global placement. Unfenced, the placer spread the route stage
 # over the west spine and packed the landing pools and part of the hash
