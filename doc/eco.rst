@@ -379,15 +379,40 @@ with the scripts of this commit's parents:
      - the same figures up to round 1; detailed route 1,409 violations
        after the first iteration, at 774 halfway through the second when
        this record was written; not ended
+   * - top-eco-t5
+     - the same at 8 threads, with the check of held wires and the setup
+       repair limited to sizing and buffering (a fourth start, t4, was
+       stopped for memory)
+     - round 1: 0 router violations (1,261 after the first iteration),
+       ``37583 held wires kept exactly``; extracted ``setup -30.8 ps
+       (TNS -34.0) at SS ... hold 31.3 ps at SS, 10.0 ps at FF; 1 slew``;
+       round 2 (one driver sized up, 6 instances changed) routed to 0
+       violations, but its check stopped the stage: ``the router changed
+       324 held wires``, among them nets that round 1 had routed
+
+The setup miss that the rounds leave is one path, ``scan_in[6]`` through
+four buffers across the die to the scan input of
+``g_port[3].u_ingress/spill_key[6]_reg``, the first register of a chain. Its
+port budget counts from the mean arrival, and top-route-6's tree clocks that
+register 118 ps before its reference register, which is also why top-route-6
+failed its port skew. The flow since holds such registers within 20 ps of
+the mean, so this miss belongs to top-route-6's tree; the sizing and
+buffering moves of the ECO cannot recover it.
+
+After top-eco-t5, the stage runs one round a session when it holds the
+router: a second detailed route in the same session changed wires that it
+had been given ``FIXED``, which the first never did. The cause is not yet
+known, and the database of such a round is now written before the stage
+stops (``eco_roundN_held_changed.odb``).
 
 Not yet checked
 ---------------
 
 - The top's ECO stage has not run to its end: no top ECO database, no
   sign-off of ``signoff/fulmar_em_eco.toml`` and no flat timing on an ECO
-  build. The held router with the nets over changed cells left free and
-  the latent-end nets routed anew was tried in the run record's round
-  top-eco-drt-6 only, not in the stage.
+  build. Its held router ended its first round with 0 violations and every
+  held wire kept (top-eco-t5), but only on top-route-6, which is not signed
+  off, and the stage's one-round limit has not run.
 - ``make signoff-eco`` and the ECO build's own-check targets have not run.
 - The partition's ECO was run from scratch folders with the scripts of
   commit 54d6eb2 (database, GDS and views), not yet by ``make`` into

@@ -262,7 +262,11 @@ write_reports before
 # the net has eco_margin percent to spare; where no size does, a BUFx12f
 # goes in beside the driver and takes the wire.
 set eco_margin 10
-set eco_rounds 3
+# With the router held, one round a session: in the top's trial top-eco-t5
+# the second detailed route of one session changed 324 wires that it was
+# given FIXED, nets that the first had routed among them, though the first
+# kept every held wire.
+set eco_rounds [expr {$router eq "held" ? 1 : 3}]
 proc net_ok {net margin} {
   # worst slew and capacitance on the net, each against its limit less the margin
   sta::with_output_to_variable report [list report_check_types -max_slew -max_capacitance -verbose -net $net]
@@ -563,6 +567,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $line
   lappend summary $line
   if {[llength $moved]} {
+    write_db $reports/eco_round${round}_held_changed.odb
     error "eco: the router changed [llength $moved] held wires: [lrange $moved 0 9]"
   }
   if {$router_violations > 0} {

@@ -60,3 +60,27 @@ over changed cells left to the router and the nets with a latent wire end
 routed anew; its router stood at 774 violations halfway through its second
 iteration (1,409 after the first) when the session that ran it ended, and
 it wrote nothing.
+
+top-eco-t5
+==========
+
+The same stage at 8 threads on the same inputs (2026-12-25, 06:53 to 08:38,
+scratch folder), with the check of held wires and the setup repair limited
+to sizing and buffering. From its log::
+
+   after the Vt swaps, extracted: setup -30.2 ps (TNS -30.2) at SS, 110.6 ps at FF; hold 31.4 ps at SS, -18.8 ps at FF; 64 slew and 0 capacitance violations
+   round 1: 16 drivers of nets over a limit, 16 sized up, 0 given a buffer
+   round 1: 35 instances new, resized or moved, 36682 held in place; 70 nets routed again
+   round 1: 37583 nets held in place, 63 with wires over a changed cell left to the router, 20 with a latent wire end routed anew
+   round 1, detailed route: 0 violations; 37583 held wires kept exactly
+   round 1, extracted: setup -30.8 ps (TNS -34.0) at SS, 110.2 ps at FF; hold 31.3 ps at SS, 10.0 ps at FF; 1 slew and 0 capacitance violations
+   round 2: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
+   round 2: 6 instances new, resized or moved, 36711 held in place; 18 nets routed again
+   round 2: 37878 nets held in place, 14 with wires over a changed cell left to the router, 8 with a latent wire end routed anew
+   round 2, detailed route: 0 violations; 37554 held wires kept exactly
+   Error: kit_eco.tcl, 581 eco: the router changed 324 held wires: net15206 {head_key\[298\]} {head_key\[395\]} {launch\[3\]} {rb_word\[16\]} ...
+
+The first round's detailed route went from 1,261 violations to 0 in 56
+minutes (peak 26.9 GB), the second's in 40. The setup miss left is the scan input path of ``scan_in[6]``
+(section "Top ECO" of the ECO record). The stage now runs one round a
+session with the router held.

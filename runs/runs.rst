@@ -299,6 +299,16 @@ produce the figure.
      - 11 router violations, stopped
      - -
      - eco.rst
+   * - top-eco-t5
+     - fulmar_em
+     - the kit-update ECO stage on top-route-6 with the held router: round 1 routed with 0 violations and every held wire kept; round 2 routed with 0 violations but changed 324 held wires, and the stage stopped; one round a session since
+     - -30.8 (round 1, raised capacitance; one scan input path)
+     - -34.0
+     - +10.0 (FF)
+     - -
+     - 0 router violations in both rounds
+     - -
+     - eco.rst
    * - clean-1
      - both
      - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate); its detailed routing, run again in full, ended with 4 violations at two south pins that a placement regression had put at the shadow memories' edges

@@ -24,33 +24,30 @@ partition's own layout, M4 to M7 wiring light grey.*
 
 ## Status
 
-The figures below come from builds of the flow as it stands at this commit;
-the commits after d4b97c3 change no file that a stage of either level reads.
+The top is **not signed off** at this commit; the partition is. The figures
+below name the run that made them.
 
-- A clean build is under way: `make signoff` on a fresh clone of commit
-  d4b97c3 with an empty `build/` (run clean-1, `runs/clean_build.rst`). Its
-  partition is byte for byte the database of run route-6 and gives
-  `SIGNOFF PASS fulmar_shard: 28 passed` (the clone has no locked limits
-  beside it, so `lock` was not applicable there; every recorded figure
-  matched). Its top passed global routing (four repair rounds: setup
-  +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate, port registers
-  within 33.1 ps of their mean after stitching); its detailed routing was at
-  8 violations after the twelfth iteration and had not ended when these
-  figures were taken, so its sign-off, the own checks and the ECO part have
-  not run.
-- The top is **not signed off** at this commit. Its last full build,
-  top-route-6, fails `signoff run` on three listed misses, each in
-  `signoff/pending`: 64 partition input pins over their 150 ps slew limit,
-  output setup -0.36 ps at SS on `lk3_rsp_tag[4]`, and port skew of 63.0 ps
-  against 47.15 ps. The flow's fixes for all three are in clean-1's top;
-  its last signed-off run was top-route-5 (commit a93d094).
-- Routing again on the routed top works: scratch round top-eco-drt-6 sized
-  up 250 cells and added 40 buffers on top-route-5's signed-off database
-  and routed them again with 0 router violations, while 32,873 untouched
-  nets kept every wire (`runs/top_eco_drt.rst`). The DRT-1231 stops came
-  from wire ends that the first route left on gcell lines over pins, away
-  from their access points; the ECO now holds every unchanged net `FIXED`
-  for the router and routes those nets anew (`eco/keep_wires.tcl`).
+- Clean build clean-1 (`make signoff` in a fresh clone with an empty
+  `build/`, `runs/clean_build.rst`): the partition is byte for byte the
+  database of run route-6 and gives `SIGNOFF PASS fulmar_shard` (28 passed;
+  `lock` is not applicable in a clone without the locked limits beside it).
+  The top passed global routing (setup +7.9 ps, hold +10.0 ps, 0 slew
+  violations on the estimate), but its detailed routing ended with 4
+  violations at two south pins that stood at the shadow memories' edges: a
+  regression of commit 2317d7b had narrowed the placement stage's pin
+  exclusions to the partitions. Commit 38791ee restores them and makes the
+  stage stop on such a pin; the same clone is rebuilding the top from
+  placement at that commit, and had not reached detailed routing when these
+  lines were written.
+- The last signed-off top is top-route-5 (commit a93d094). Top-route-6
+  failed sign-off on partition pin slew, output setup (-0.36 ps) and port
+  skew; clean-1's flow carries the fixes for all three, so their pending
+  rows were taken out for its run, and go back with its figures if it misses.
+- The top's repair stage now sizes, buffers and routes again on the routed
+  database where its Vt swaps leave a miss, holding every unchanged net's
+  wire (`flow/common/keep_wires.tcl`). Run top-repair-1 on top-route-6's
+  routed database: one round, 0 router violations, all 37,853 held nets
+  kept exactly (`runs/top_eco_drt.rst`).
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
@@ -72,7 +69,13 @@ Closed:
 - the late kit update as a script (`make kit-update`) and the count of
   banned instances (0 at both signed-off levels);
 - hand-off views by make (`make handoff`, `doc/integration.rst`), tried on
-  the partition's route-6 and the top's top-route-5 databases;
+  the partition's route-6 and the top's top-route-5 databases; the
+  constraints are written with their reference registers resolved, so they
+  need no file of the sign-off command, and the abstracts' pin and
+  obstruction rectangles lie inside the outline (both held by the views'
+  self-check);
+- the top's repair stage routing again on a routed database (run
+  top-repair-1);
 - the partition's kit-update ECO (`eco/kit_eco.tcl`, then named
   `eco/fulmar_shard_eco.tcl`, `make kit-eco-fulmar_shard`): on route-6's database, run shard-eco-1 gives
   `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
@@ -83,21 +86,24 @@ Closed:
   the updated kit pass their self-check.
 
 Open:
-- the top's sign-off, with the three misses above, and SIGNOFF PASS at both
-  levels from one clean `make signoff` (clean-1 is under way);
+- the top's sign-off and SIGNOFF PASS at both levels from one clean
+  `make signoff` (clean-1's top is being rebuilt from placement);
 - flat timing: setup -7.1 ps at SS into the partitions on top-route-6
   (from -18.6 ps on top-route-5), through a chain of weak repair buffers
-  (`runs/flat_timing.rst`, section "Sixth run");
-- the flow's own repair stage at the top still works by Vt swaps alone; the
-  held router is used by the kit-update ECO only, since the repair stage is
-  an input of the signed-off build;
+  (`runs/flat_timing.rst`, section "Sixth run"); not yet run on clean-1;
 - the top's kit-update ECO (`make kit-eco-fulmar_em`,
-  `signoff/fulmar_em_eco.toml`): written, tried twice on top-route-6
-  without reaching its end (`doc/eco.rst`, section "Top ECO"), not yet run
-  on a signed-off top; `make signoff-eco` has not run;
-- in the hand-off views, the constraint files need the sign-off command's
-  `sdc.tcl` (for `at_mean_arrival`), and the top's abstract has M9 supply
-  pins up to 9 nm beyond its outline (`doc/integration.rst`);
+  `signoff/fulmar_em_eco.toml`): on top-route-6 its latest trial (top-eco-t5)
+  routed its first round with 0 router violations and every held wire kept,
+  but setup stays at -30.8 ps on one scan input path after the round's
+  repair (`doc/eco.rst`, section "Top ECO"); not yet run on a signed-off
+  top, and `make signoff-eco` has not run;
+- the repair round's slew repair aims at the libraries' 320 ps for every
+  net, not at a partition pin's 150 ps (the placement stage's pin buffers
+  meet that limit);
+- the top's detailed routing did not repeat at the same input and thread
+  count (clean-1's second attempt had 36 violations after the iteration
+  where its first, stopped later, had 8, and ended with 4), so a rebuild
+  may route differently;
 - the partition ECO's thin setup margin (+1.5 ps), the hand-off views of
   the top's ECO build, and release 1.0.
 
