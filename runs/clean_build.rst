@@ -105,9 +105,67 @@ clean-1's database, none on top-route-5's). The change redoes the top from
 placement. The failed database and its router report are kept in the build
 folder as ``10_droute_failed.odb``.
 
-State when this record was written (2026-12-25, 08:50)
+The top from placement again (2026-12-25)
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the same clone, pulled to commit
+38791ee, from 08:42. The partition's sign-off ran again and gave
+``SIGNOFF PASS fulmar_shard: 27 passed`` (``record`` not applicable in a
+recording run; ``runs/signoff.csv`` came out unchanged). The top's stages
+from placement, from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - placement
+     - 08:48
+     - south pins clear of the macros; 64 partition input pins over 80% of
+       their limit on 16 nets, drivers sized up, 56 given a buffer, 0 left
+   * - clock tree
+     - 08:54
+     - port registers worst 30.5 ps from the mean of 624.1 ps at slow;
+       partition copies 15 to 88 ps early before their delay buffers;
+       setup +3.1 ps
+   * - stitch
+     - 08:58
+     - port registers worst 31.8 ps from the mean of 622.3 ps; setup
+       -41.8 ps on one path, hold +7.5 ps
+   * - global route
+     - 09:18
+     - no overflow (26.2% usage); setup -65.8 ps before repair, then
+       ``setup -49.5 ps (TNS -274.0), hold 10.0 ps with scan_en free, 0 slew
+       violations`` after the fourth round; 36,409 cells, SLVT 0.0%
+
+The first attempt's global route had ended at +7.9 ps with the pins at the
+memories' edges. The misses now are of two kinds:
+
+- ``scan_in[6]`` to the scan input of ``g_port[3].u_ingress/spill_key[6]_reg``,
+  the first register of chain 6, -49.5 ps: the port's 425 ps budget, then
+  about 390 ps through four buffers from the south edge to the west column,
+  to a register that the tree clocks 37 ps before the mean (the stitch
+  stage's derated figures, 581.9 against 619.3 ps). The same path was the
+  kit-update ECO's last miss on top-route-6 (-30.8 ps); top-route-5 signed
+  off with a worst setup slack of +8.9 ps.
+- ``u_control.u_rebuild/member_hash[49]_reg`` to ``candidate[0..7]`` and
+  ``state[0..2]`` in the rebuild unit, -34.6 to -4.9 ps. The launch register
+  sits behind the rebuild unit's load clock gate, on a branch through eleven
+  delay buffers from the root; the capture register is on the register
+  tree, through twelve others. The two branches share only the root (5.4 ps
+  of reconvergence credit), so each carries its own derate. At placement
+  the path met with +4.8 ps (launch clock 687.6 ps, capture 581.3 ps); at
+  global route the launch clock read 744.8 ps and the capture 602.4 ps.
+
+Detailed routing started on its own and was stopped after five minutes,
+since the top's timing was not nearly met. The build's folder keeps every
+stage up to global routing.
+
+State when this record was written (2026-12-25, 09:40)
 ------------------------------------------------------
 
-The top's stages from placement are being built again at the commit that
-fixes the pins; the partition's stages and views are unchanged. This is not
-yet a clean build with SIGNOFF PASS at both levels.
+The partition is signed off. The top stands at global routing with setup
+-49.5 ps, and needs a change at the cause of both kinds of miss (the chain
+start's distance from its port, and the unshared clock branches) before it
+is routed. This is not yet a clean build with SIGNOFF PASS at both levels.

@@ -311,9 +311,9 @@ produce the figure.
      - eco.rst
    * - clean-1
      - both
-     - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate); its detailed routing, run again in full, ended with 4 violations at two south pins that a placement regression had put at the shadow memories' edges
-     - +9.3 (partition); +7.9 (top, global route)
-     - 0
+     - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate); its detailed routing, run again in full, ended with 4 violations at two south pins that a placement regression had put at the shadow memories' edges; rebuilt from placement with the pins clear, it stopped at global route with setup -49.5 ps (a scan input path and rebuild-unit paths across unshared clock branches)
+     - +9.3 (partition); +7.9, then -49.5 (top, global route)
+     - 0; -274.0 (top, second global route)
      - +8.4 (partition, FF); +10.0 (top, global route)
      - 0 (both levels' global routes)
      - partition 0; top 4 router violations

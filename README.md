@@ -25,7 +25,10 @@ partition's own layout, M4 to M7 wiring light grey.*
 ## Status
 
 The top is **not signed off** at this commit; the partition is. The figures
-below name the run that made them.
+below name the run that made them. Clean-1's partition was built at commit
+d4b97c3 and its top's second build at commit 38791ee; no file that the
+partition's stages read has changed since the first, and none that the
+top's stages read since the second.
 
 - Clean build clean-1 (`make signoff` in a fresh clone with an empty
   `build/`, `runs/clean_build.rst`): the partition is byte for byte the
@@ -36,13 +39,17 @@ below name the run that made them.
   violations at two south pins that stood at the shadow memories' edges: a
   regression of commit 2317d7b had narrowed the placement stage's pin
   exclusions to the partitions. Commit 38791ee restores them and makes the
-  stage stop on such a pin; the same clone is rebuilding the top from
-  placement at that commit, and had not reached detailed routing when these
-  lines were written.
+  stage stop on such a pin. Rebuilt from placement at that commit in the
+  same clone, the top reached global routing with no overflow but setup
+  -49.5 ps (TNS -274.0): a scan input path from the south edge to the
+  first register of chain 6 in the west column, and rebuild-unit paths
+  whose registers hang on clock branches that share only the root. It was
+  not routed, and these need a change at their cause first (pending row
+  `fulmar_em:slack:*`).
 - The last signed-off top is top-route-5 (commit a93d094). Top-route-6
   failed sign-off on partition pin slew, output setup (-0.36 ps) and port
-  skew; clean-1's flow carries the fixes for all three, so their pending
-  rows were taken out for its run, and go back with its figures if it misses.
+  skew; clean-1's flow carries the fixes for all three, and their pending
+  rows gave way to clean-1's own row until its top is routed and judged.
 - The top's repair stage now sizes, buffers and routes again on the routed
   database where its Vt swaps leave a miss, holding every unchanged net's
   wire (`flow/common/keep_wires.tcl`). Run top-repair-1 on top-route-6's
@@ -87,7 +94,8 @@ Closed:
 
 Open:
 - the top's sign-off and SIGNOFF PASS at both levels from one clean
-  `make signoff` (clean-1's top is being rebuilt from placement);
+  `make signoff` (clean-1's top stopped at global route with setup
+  -49.5 ps, `runs/clean_build.rst`);
 - flat timing: setup -7.1 ps at SS into the partitions on top-route-6
   (from -18.6 ps on top-route-5), through a chain of weak repair buffers
   (`runs/flat_timing.rst`, section "Sixth run"); not yet run on clean-1;
