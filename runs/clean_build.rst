@@ -157,6 +157,12 @@ memories' edges. The misses now are of two kinds:
   of reconvergence credit), so each carries its own derate. At placement
   the path met with +4.8 ps (launch clock 687.6 ps, capture 581.3 ps); at
   global route the launch clock read 744.8 ps and the capture 602.4 ps.
+  The tree builder put the clock gates on the macro net
+  ``core_clk_entry`` (91 sinks: the gates, the partitions and the
+  memories) and the registers on ``core_clk_entry_regs`` (1,752 sinks),
+  and balanced the two with chains of delay buffers from the root, so every
+  path from a gated register to a free one, or between two gated branches,
+  carries the derates of two long unshared branches.
 
 Detailed routing started on its own and was stopped after five minutes,
 since the top's timing was not nearly met. The build's folder keeps every
