@@ -414,6 +414,6 @@ Not yet checked
   held wire kept (top-eco-t5), but only on top-route-6, which is not signed
   off, and the stage's one-round limit has not run.
 - ``make signoff-eco`` and the ECO build's own-check targets have not run.
-- The partition's ECO was run from scratch folders with the scripts of
-  commit 54d6eb2 (database, GDS and views), not yet by ``make`` into
-  ``build/``, and the partition's stage keeps the stock router.
+- The partition's ECO ran by ``make`` once, in clean-1's clone (run
+  shard-eco-2, the same database as shard-eco-1 byte for byte, SIGNOFF
+  PASS); its stage keeps the stock router.

@@ -168,6 +168,13 @@ Detailed routing started on its own and was stopped after five minutes,
 since the top's timing was not nearly met. The build's folder keeps every
 stage up to global routing.
 
+The partition's hand-off views of clean-1, by ``make handoff-fulmar_shard
+HANDOFF_THREADS=4`` in the clone::
+
+   check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
+   check_handoff fulmar_shard: abstract inside its outline, constraints on the slow corner's reference registers core_clk g_lane[1].u_lane/u_queue/g_entry[7].stored[48]_reg/CLK
+   check_handoff: PASS
+
 State when this record was written (2026-12-25, 09:40)
 ------------------------------------------------------
 

@@ -44,6 +44,37 @@ updated kit's Liberty and extraction rules)::
    check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
    check_handoff: PASS
 
+shard-eco-2
+===========
+
+The partition's ECO by ``make`` in clean-1's clone (commit b5cf905, after
+the move of ``keep_wires.tcl`` into the flow, which renewed the ECO's
+stamp), on clean-1's partition database, which is route-6's byte for byte:
+``make signoff-eco-fulmar_shard SIGNOFF_ARGS=--record`` (2026-12-25, 08:48 to
+09:53, beside the top's rebuild). Its ECO database is byte for byte
+shard-eco-1's (MD5 ``049bfe46...``), with the same summary::
+
+   ECO, extracted: setup 1.5 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.5 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 32 cells resized, 2 added, 0 removed, 0 moved; 4 nets routed again in 1 rounds; 0 banned instances
+
+and sign-off::
+
+   SIGNOFF PASS fulmar_shard_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone without the locked limits beside it,
+and ``record`` in a recording run; ``runs/signoff.csv`` came out unchanged.
+Setup +1.5 ps at SS, hold +8.1 ps at FF, 27,421 placed cells, ``frozen`` 6 of
+6 items passed. ``make banned-eco-fulmar_shard``: ``count_banned fulmar_shard:
+0 banned instances of 236614, 100 masters listed``.
+
+Its hand-off views, with the resolved constraints, by ``make
+handoff-fulmar_shard HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update
+HANDOFF_THREADS=4`` in the same clone::
+
+   check_handoff fulmar_shard: 14 views, 963 ports in every model and the abstract
+   check_handoff fulmar_shard: abstract inside its outline, constraints on the slow corner's reference registers core_clk g_lane[0].u_lane/result_action[7]_reg/CLK
+   check_handoff: PASS
+
 top-eco-t1 to t3
 ================
 

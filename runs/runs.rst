@@ -309,6 +309,16 @@ produce the figure.
      - 0 router violations in both rounds
      - -
      - eco.rst
+   * - shard-eco-2
+     - fulmar_shard
+     - the partition's kit-update ECO by ``make signoff-eco-fulmar_shard`` in clean-1's clone: the same database as shard-eco-1 byte for byte; SIGNOFF PASS on the updated kit (28 passed)
+     - +1.5
+     - 0
+     - +8.1 (FF)
+     - -
+     - 0
+     - 17,995.8 um2 die
+     - eco.rst
    * - clean-1
      - both
      - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate); its detailed routing, run again in full, ended with 4 violations at two south pins that a placement regression had put at the shadow memories' edges; rebuilt from placement with the pins clear, it stopped at global route with setup -49.5 ps (a scan input path and rebuild-unit paths across unshared clock branches)

@@ -88,9 +88,10 @@ Closed:
   `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
   extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
   2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
-  `runs/eco.rst`); it was built in a scratch folder with the scripts of
-  commit 54d6eb2; its hand-off views by `make handoff-fulmar_shard` with
-  the updated kit pass their self-check.
+  `runs/eco.rst`); built again by `make signoff-eco-fulmar_shard` in
+  clean-1's clone (shard-eco-2), it gives the same database byte for byte
+  and `SIGNOFF PASS fulmar_shard_eco: 28 passed`; its hand-off views by
+  `make handoff-fulmar_shard` with the updated kit pass their self-check.
 
 Open:
 - the top's sign-off and SIGNOFF PASS at both levels from one clean
@@ -144,7 +145,7 @@ last signed-off run top-route-5, unless a cell names top-route-6.
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
 | Four-state reset, gate level | no control output unknown | pass (route-6) | pass (top-route-6) | tb/four_state/run_gates.sh |
 | Flat timing across the hierarchy | slack at least 0 | | fails on top-route-6: setup -7.1 ps (SS) into the partitions, -0.5 ps on the top's own output path; hold met at every corner | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1): setup +1.5 ps, hold +8.1 ps, 0 banned | stage written; trials on top-route-6 stopped (0 banned, setup -39.2 ps on the raised capacitance before repair) | sign-off with the updated kit |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1, and shard-eco-2 by make): setup +1.5 ps, hold +8.1 ps, 0 banned | stage written; on top-route-6 (top-eco-t5) 0 banned, setup -39.2 ps on the raised capacitance before repair and -30.8 ps after one round, routed with 0 violations and every held wire kept; no top ECO sign-off | sign-off with the updated kit |
 
 ## Building and testing
 
