@@ -175,6 +175,15 @@ HANDOFF_THREADS=4`` in the clone::
    check_handoff fulmar_shard: abstract inside its outline, constraints on the slow corner's reference registers core_clk g_lane[1].u_lane/u_queue/g_entry[7].stored[48]_reg/CLK
    check_handoff: PASS
 
+The partition's own checks in the clone (``make -k check-floorplan-fulmar_shard
+vt-share-final-fulmar_shard scan-sim-fulmar_shard
+four-state-gates-fulmar_shard``, exit 0)::
+
+   check_floorplan: fulmar_shard meets its floorplan and scan targets
+   vt_share fulmar_shard: SLVT 0.1% of 27419 cells (limit 25%)
+   PASS: every scan flop shifted once, 4809 in 2 chains
+   FOUR-STATE PASS
+
 State when this record was written (2026-12-25, 09:40)
 ------------------------------------------------------
 

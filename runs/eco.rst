@@ -67,6 +67,10 @@ Setup +1.5 ps at SS, hold +8.1 ps at FF, 27,421 placed cells, ``frozen`` 6 of
 6 items passed. ``make banned-eco-fulmar_shard``: ``count_banned fulmar_shard:
 0 banned instances of 236614, 100 masters listed``.
 
+On the same build, ``make scan-sim-eco-fulmar_shard
+four-state-gates-eco-fulmar_shard``: ``PASS: every scan flop shifted once,
+4809 in 2 chains`` and ``FOUR-STATE PASS``.
+
 Its hand-off views, with the resolved constraints, by ``make
 handoff-fulmar_shard HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update
 HANDOFF_THREADS=4`` in the same clone::
