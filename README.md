@@ -182,10 +182,12 @@ layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
 In the clean build clean-1 the partition took 1 hour 26 minutes from
 synthesis to its views, with the top's synthesis beside it, and its full
 sign-off 9 minutes at `-j 8`. The top then took 40 minutes from its floorplan
-to the end of global routing; its detailed routing at 12 threads ran for
-more than 2 hours 45 minutes, its last iterations on one worker each (it had
-taken 1 hour 50 minutes in run top-route-6). The top's full sign-off took
-about 40 minutes at `-j 8` in earlier runs.
+to the end of global routing (36 minutes from placement in its second
+build); its detailed routing at 12 threads took 3 hours 35 minutes in the
+second attempt, its last iterations on one worker each (1 hour 50 minutes in
+run top-route-6). The top's full sign-off took about 40 minutes at `-j 8` in
+earlier runs. The partition's kit-update ECO took about an hour at 3
+threads, and its sign-off 20 minutes at `-j 4`.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
