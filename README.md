@@ -186,8 +186,8 @@ to the end of global routing (36 minutes from placement in its second
 build); its detailed routing at 12 threads took 3 hours 35 minutes in the
 second attempt, its last iterations on one worker each (1 hour 50 minutes in
 run top-route-6). The top's full sign-off took about 40 minutes at `-j 8` in
-earlier runs. The partition's kit-update ECO took about an hour at 3
-threads, and its sign-off 20 minutes at `-j 4`.
+earlier runs. The partition's kit-update ECO took 45 minutes at 3
+threads, its views 3 minutes and its sign-off 15 minutes at `-j 4`.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
