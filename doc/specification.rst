@@ -689,6 +689,31 @@ register at the pin takes the rest.
 Timing closure rules
 ====================
 
+The top's ``core_clk`` tree has two branches from the entry buffer at the
+clock pin. The partitions' branch is a trunk of clock buffers up the central
+column, which every partition's clock pin faces, with a tap at the height of
+each pair of pins and a driver of its own beside each pin. The tree builder
+builds the top's own tree for its registers and clock gates, with the
+partitions' and memories' clock pins taken off; the memories then hang on
+the register tree beside them. The top's tree hangs on the trunk at the net
+where its registers' mean arrival comes within 12 ps of the far copies'
+registers (pin arrival plus the view's mean latency), and the near copies
+get delay buffers ahead of their drivers. So the top's registers and the
+far copies share the trunk's first buffers, and all the top's registers
+share the trunk below their tree.
+
+The partitions had been sinks of the tree builder's macro tree, beside the
+clock gates. It balanced each one's pin arrival plus the view's latest
+clock tree path (275 ps at SS) against the registers, put delay-buffer
+chains into both the macro tree and the register tree to do so, and the
+top's registers came at 607 ps at SS in clean-1. A register behind a clock
+gate then shared only the root with a free register, and the derates on
+the two unshared branches cost up to 60 ps on paths between them: clean-1's
+top missed setup by 34.6 ps on the rebuild unit at global routing. With the
+trunk, the same placement gave a top tree of 383 ps at SS with free and
+gated registers 7 ps apart, and no delay buffer in it (scratch run
+top-tree-1, figures at the clock tree stage).
+
 The partition's timing views take each data input at 150 ps of slew and the
 clock pin at 40 ps, and carry those slews as each pin's limit. The resizer
 judges a net's slew at its driver only, not at a partition pin. In run
@@ -765,7 +790,16 @@ leaf by leaf, so that neighbours in a chain share a clock leaf and need no
 hold buffers between them. Each
 partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has
 nine: chains 0 to 7 run through a top segment and then partition chain
-``c mod 2`` of shard ``c / 2``, and chain 8 holds the ``cfg_clk`` domain. No
+``c mod 2`` of shard ``c / 2``, and chain 8 holds the ``cfg_clk`` domain.
+A scan input has the port budget of any input, counted from the top's port
+registers, and the scan inputs stand in the middle of the south edge, where
+few top registers lie. Each of chains 0 to 7 therefore starts at the free
+``core_clk`` register nearest its port (5 to 90 um away) and hops from
+there to its segment on a full cycle; the segment's other flops go to the
+nearest partition, and the segment runs the way that keeps the longer of
+its two end hops shorter. Started at its segment's end, chain 6 ran from
+its port to the west column (266 um) and missed setup by 49.5 ps at global
+routing in clean-1. No
 chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
 their test enable. The scan ports stand in the RTL, with the outputs tied low
 until the chains are stitched. In ``func`` the scan ports take the functional

@@ -329,3 +329,23 @@ produce the figure.
      - partition 0; top 4 router violations
      - 17,995.8 um2 partition die
      - clean_build.rst
+   * - top-heads-1
+     - fulmar_em
+     - scratch: clean-1's clock tree, then each scan chain started at the register nearest its port; to global route
+     - -0.7
+     - -0.7
+     - +10.0 (global route)
+     - 0
+     - -
+     - -
+     - top_route.rst
+   * - top-tree-1
+     - fulmar_em
+     - scratch: clean-1's placement, then the partitions' clock trunk with the top's tree hung on it, and the chain heads; to global route
+     - +37.3
+     - 0
+     - +10.0 (global route)
+     - 0
+     - -
+     - -
+     - top_route.rst

@@ -843,3 +843,59 @@ edges near the west copies' east edge, where the partitions' rebuild pins
 stand, and the build whose buffers stood off that edge passed; whether the
 repaired nets there ended on partition pins was not traced. C was not
 routed in detail.
+
+Clock trunk and chain heads (scratch builds top-heads-1 and top-tree-1)
+-----------------------------------------------------------------------
+
+Clean-1's top stopped at global route with setup -49.5 ps on two classes:
+``scan_in[6]`` to the first register of chain 6 in the west column, and
+``u_control.u_rebuild/member_hash[49]_reg`` to eleven rebuild-unit
+registers. The second path's launch register sat behind the ``u_load_gate``
+clock gate on the tree builder's macro tree (11 delay buffers, 744.8 ps at
+SS), its capture registers on the register tree (10 delay buffers from the
+tree builder and 2 of the flow's own, 602.4 ps), and the two branches shared
+only the root (clock reconvergence pessimism 5.3 ps). Both trees were full
+of delay buffers because the macro tree balanced each partition's pin
+arrival plus the view's latest clock tree path (275 ps at SS) against the
+registers; the top's registers came at 607 ps at SS after the tree.
+
+Two scratch builds on clean-1's clone at commit b5cf905 with the working
+files of the next commit, 4 threads a stage:
+
+- top-heads-1, from clean-1's clock tree stage, with the chain heads only
+  (each chain 0 to 7 starts at the free ``core_clk`` register nearest its
+  port, 5 to 90 um away): stitch +4.6 ps; global route -77.3 ps before
+  repair and -0.7 ps after four rounds (TNS -0.7), hold +10.0 ps, no slew
+  pin. The scan input class is gone; ``member_hash[49]`` to
+  ``candidate[5]`` is left.
+- top-tree-1, from clean-1's detailed placement, with the chain heads and
+  the partitions' clock trunk (specification, "Timing closure rules"):
+
+  ::
+
+     after the tree: core_clk at slow: 5319 registers, latency 356.3 to 424.0 ps, mean 383.5 ps
+     register tree: free registers 378.6 ps, gated 385.9 ps
+     register tree: 0 delay buffers at the root, free registers 378.6 ps, gated 385.9 ps
+     partition clocks: the top's tree on core_clk_partition_trunk_4_net with 0 delay buffers at its root
+     after repair: core_clk at slow: 5319 registers, latency 498.3 to 565.1 ps, mean 524.9 ps
+     after repair: slow u_shard0/core_clk arrival 278.2 + view 246.1 = 524.3 ps, -0.6 ps from the top registers
+     after repair: slow u_shard2/core_clk arrival 287.3 + view 246.1 = 533.4 ps, +8.6 ps from the top registers
+     after repair: fast u_shard0/core_clk arrival 168.9 + view 152.9 = 321.8 ps, -8.5 ps from the top registers
+
+  Stitch +11.4 ps. Global route, no overflow:
+
+  ::
+
+     global route: setup -28.4 ps, hold -13.9 ps
+     global route, repair round 1: setup 19.7 ps (TNS 0.0), hold 3.1 ps with scan_en free, 0 slew violations
+     global route, repair round 2: setup 33.5 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew violations
+     global route, repair round 3: setup 37.3 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew violations
+
+  32,823 cells against clean-1's 36,409 at the same stage; SLVT 0.0%.
+
+A first try of top-tree-1 built the partitions' branch with a second call
+of the tree builder on its own net, which stopped with ``[ERROR CTS-0065]
+Normalized values in the LUT should be in the range [1, 1023``; the trunk
+is placed by the stage's own script instead. Top-tree-1's databases up to
+global route went on into clean-1's build, whose files they match (next
+record).

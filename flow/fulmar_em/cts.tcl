@@ -109,28 +109,79 @@ foreach clock {core_clk cfg_clk} {
 }
 detailed_placement
 
-# Memories come off the clock before the tree; the partitions stay on it,
-# so the tree builder puts them on a tree of their own and balances their
-# pins' arrival plus the view's latency against the registers.
+# Memories and partitions come off the clock before the tree. Left on it,
+# the partitions joined the clock gates on the tree builder's macro tree,
+# which it balanced with their views' latency: in clean-1 the top's
+# registers came at 607 ps at the slow corner, and a register behind a gate
+# shared only the root with the free registers, which cost up to 60 ps of
+# derate on paths between them.
 set memories {}
+set partition_pins {}
 foreach pair [detach_macro_clocks] {
   lassign $pair iterm net
   if {[[[$iterm getInst] getMaster] getName] eq "fulmar_shard"} {
-    $iterm connect $net
+    lappend partition_pins $iterm
   } else {
     lappend memories $pair
   }
 }
-puts "clock tree: [llength $memories] memory clock pins off, the partitions' pins stay"
+puts "clock tree: [llength $memories] memory and [llength $partition_pins] partition clock pins off"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 
-# The memories join the register tree, not the partitions' early branch.
+# The memories join the register tree.
 set register_root [$block findNet core_clk_entry_regs]
 if {$register_root eq "NULL"} {
   error "the tree builder made no register tree (core_clk_entry_regs) for core_clk"
 }
 attach_macro_clocks [lmap pair $memories {list [lindex $pair 0] $register_root}]
 buffer_far_registers {core_clk cfg_clk} 55 BUFx4_ASAP7_75t_L
+
+# The partitions' branch: a trunk of clock buffers from the entry net up
+# the central column, which every partition's clock pin faces, with a tap
+# buffer at the height of each pair of pins. The top's tree hangs on the
+# entry net beside it.
+set entry_net [$block findNet core_clk_entry]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set heights {}
+set trunk_x 0
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend heights $y $iterm
+  set trunk_x [expr {$trunk_x + $x / double([llength $partition_pins])}]
+}
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+lassign [[$block findInst core_clk_entry_buffer] getLocation] x trunk_y
+set upstream $entry_net
+# a trunk buffer every 45 um
+set trunk_step [expr {45.0 * $dbu}]
+set count 0
+foreach height [lsort -integer [dict keys $heights]] {
+  while {$height - $trunk_y > $trunk_step} {
+    set trunk_y [expr {$trunk_y + $trunk_step}]
+    set upstream [trunk_buffer core_clk_partition_trunk_$count $buffer_master $trunk_x $trunk_y $upstream]
+    incr count
+  }
+  set trunk_y $height
+  set upstream [trunk_buffer core_clk_partition_trunk_$count $buffer_master $trunk_x $trunk_y $upstream]
+  incr count
+  foreach iterm [dict get $heights $height] {
+    $iterm connect $upstream
+  }
+}
+set partition_root [[[$block findNet core_clk_partition_trunk_0_net] getFirstOutput] getInst]
+puts "partition clocks: a trunk of $count buffers, tapped at [dict size $heights] heights"
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc constraints/fulmar_em.func.sdc
@@ -226,6 +277,65 @@ foreach inst $partitions {
   [$iterm getNet] setSigType CLOCK
   dict set clock_drivers $inst [[[$iterm getNet] getFirstOutput] getInst]
 }
+# The top's tree comes later than the latest copy's registers: its root
+# moves up the partitions' trunk, one trunk net at a time, so that the top's
+# registers share the trunk's first buffers with the partitions; past the
+# trunk's end, delay buffers go in at its root. Hung on the entry net, the
+# top's tree came 167 ps before the far copies' registers.
+proc partition_offsets {partitions} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set target [expr {[dict get $means slow] * 1e12}]
+  set offsets {}
+  foreach inst $partitions {
+    set vertex [lindex [[sta::find_pin $inst/core_clk] vertices] 0]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e12}]
+    dict set offsets $inst [expr {$arrival + [partition_latency slow] - $target}]
+  }
+  return $offsets
+}
+set top_loads {}
+foreach iterm [$entry_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $partition_root} {
+    lappend top_loads $iterm
+  }
+}
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set top_net $entry_net
+set trunk_position 0
+set top_delays 0
+set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+while {$top_delays < 12} {
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[dict values [partition_offsets $partitions]]]
+  if {$latest <= 12.0} break
+  # the trunk's last net is a tap's, whose pins stay on their own
+  if {$trunk_position < $count - 1} {
+    set top_net [$block findNet core_clk_partition_trunk_${trunk_position}_net]
+    move_loads $top_loads $top_net
+    puts [format "partition clocks: latest copy %.1f ps after the top registers, the top's tree onto %s" $latest [$top_net getName]]
+    incr trunk_position
+    continue
+  }
+  set net [odb::dbNet_create $block core_clk_top_delay_$top_delays]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $delay_master core_clk_top_delay_buffer_$top_delays]
+  move_loads $top_loads $net
+  [$buffer findITerm A] connect $top_net
+  [$buffer findITerm Y] connect $net
+  lassign [[[$top_net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set top_loads [list [$buffer findITerm A]]
+  puts [format "partition clocks: latest copy %.1f ps after the top registers, a delay buffer at the top tree's root" $latest]
+  incr top_delays
+}
+puts "partition clocks: the top's tree on [$top_net getName] with $top_delays delay buffers at its root"
+
 set partition_delays 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement

@@ -90,19 +90,53 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $core_flops] on core_clk, [llength $cfg_flops] on cfg_clk"
 
-# Eight near-equal segments, two for each partition. Flops go to the
-# nearest partition that still has room, closest pairs first.
+# The centre of a port's pin, in database units
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chain heads. A scan input's budget counts from the top's port registers
+# like any input's, and the scan inputs stand in the middle of the south
+# edge, where few top registers lie. Each chain starts at the free core_clk
+# flop nearest its port, and hops from there to its segment on a full cycle.
+# Started at its segment's end, chain 6 ran from its port to the west column
+# (266 um) and missed setup by 49.5 ps at global routing in clean-1.
 set segments [expr {[llength $partitions] * $partition_chains}]
+set heads {}
+set head_of {}
+for {set chain 0} {$chain < $segments} {incr chain} {
+  lassign [port_centre "scan_in\[$chain\]"] sx sy
+  set best ""
+  set best_distance inf
+  foreach inst $core_flops {
+    if {[dict exists $head_of $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set heads $chain $best
+  dict set head_of $best $chain
+  puts [format "scan chain %d: head %s, %.1f um from scan_in\[%d\]" $chain [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $chain]
+}
+
+# Eight near-equal chains, two for each partition. The other flops go to
+# the nearest partition that still has room, closest pairs first.
 set share {}
 foreach partition $partitions {
   dict set share $partition 0
 }
 for {set segment 0} {$segment < $segments} {incr segment} {
-  set size [expr {[llength $core_flops] / $segments + ($segment < [llength $core_flops] % $segments)}]
+  set size [expr {[llength $core_flops] / $segments + ($segment < [llength $core_flops] % $segments) - 1}]
   dict incr share [lindex $partitions [expr {$segment / $partition_chains}]] $size
 }
 set pairs {}
 foreach inst $core_flops {
+  if {[dict exists $head_of $inst]} continue
   lassign [$inst getLocation] x y
   foreach partition $partitions {
     set box [[$block findInst $partition] getBBox]
@@ -121,14 +155,12 @@ foreach pair [lsort -integer -index 0 $pairs] {
   dict lappend members $partition $inst
 }
 
-# Each chain starts at its scan_in port, runs through its top segment, and
-# enters the partition's scan_in; the partition's scan_out already drives
-# the chain's scan_out port through buffers. Both ends are timed at the
-# functional clock (the port's budget, and the partition pin's), so a
-# segment runs the way that keeps the longer of the two end hops shorter.
-# Ended at the flop nearer the partition's pin regardless, chain 0 started
-# in the west column about 380 um of routing from its port, and missed
-# setup by 41 ps at global routing.
+# Each chain starts at its scan_in port and its head, runs through its top
+# segment, and enters the partition's scan_in; the partition's scan_out
+# already drives the chain's scan_out port through buffers. The hop into the
+# partition pin has the pin's budget, and the hop from the head a full
+# cycle, so a segment runs the way that keeps the longer of the two hops
+# shorter.
 proc distance {ax ay bx by} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
@@ -146,9 +178,8 @@ foreach partition $partitions {
     }
     set segment [lindex $cut $inner]
     lassign [$entry getAvgXY] found px py
-    set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-    set sx [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set sy [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set head [dict get $heads $chain]
+    lassign [$head getLocation] sx sy
     lassign [[lindex $segment 0] getLocation] fx fy
     lassign [[lindex $segment end] getLocation] lx ly
     set forward [expr {max([distance $sx $sy $fx $fy], [distance $lx $ly $px $py])}]
@@ -156,6 +187,7 @@ foreach partition $partitions {
     if {$backward < $forward} {
       set segment [lreverse $segment]
     }
+    set segment [linsert $segment 0 $head]
     set last [stitch_chain $chain $segment [$entry getNet] $report]
     $entry disconnect
     $entry connect $last
