@@ -64,6 +64,12 @@ read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 source $kit/setRC.tcl
 source flow/$::env(FLOW_LEVEL)/settings.tcl
+# Setup repair here aims further ahead than the flow's 5 ps. At 5 ps the
+# partition's ECO ended at +1.5 ps (shard-eco-1): its hold buffers and the
+# final extraction took what the Vt swaps had left over the aim. At 12 ps,
+# the top repair stage's aim, it ended at +8.4 ps with 4 more Vt swaps
+# (trial shard-eco-t12).
+set setup_margin 12
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_wire_rc -clock -layer $clock_rc_layer

@@ -1,5 +1,8 @@
-Clean build: make signoff from a fresh clone (run clean-1)
-==========================================================
+Clean builds: make signoff from a fresh clone
+=============================================
+
+Run clean-1
+===========
 
 ``make signoff`` on a fresh clone of commit d4b97c3, with ``build/`` a link
 to an empty folder, started on 2026-12-24 at 23:20 (UTC). The commit's
@@ -191,3 +194,80 @@ The partition is signed off. The top stands at global routing with setup
 -49.5 ps, and needs a change at the cause of both kinds of miss (the chain
 start's distance from its port, and the unshared clock branches) before it
 is routed. This is not yet a clean build with SIGNOFF PASS at both levels.
+
+Run clean-2
+===========
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 3c8418d,
+with ``build/`` a link to an empty folder on a new machine (nothing of
+clean-1's build was left), started on 2026-12-25 at 11:17 (UTC). The
+commit carries the top's clock trunk for the partitions and the scan chain
+heads (run record "Top routing", section "Clock trunk and chain heads").
+The project's CI (``.ci/run`` on another fresh clone of the same commit,
+with an empty ``HOME``) ran beside it from 11:18 to 11:29 and passed.
+
+Partition
+---------
+
+Built from synthesis to its views from 11:17 to 13:01 (1 h 44 min, with the
+CI run and the top's synthesis beside it). Its final database is again byte
+for byte the database of route-6 and clean-1 (MD5 ``1a427c37...``).
+``signoff run signoff/fulmar_shard.toml -j 8 --record`` from the Makefile,
+12:59 to 13:09::
+
+   SIGNOFF PASS fulmar_shard: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The recording run wrote the same 17 figures that ``runs/signoff.csv``
+already held (no line changed): setup +9.3 ps at SS, hold +8.4 ps at FF,
+17,996 um2 die, 4,016.9 um2 of cells, 305,180 um of wire, 33.2 mW
+(estimate).
+
+The partition's kit-update ECO (``make kit-eco-fulmar_shard``, started by
+hand in the same clone beside the top's placement, 13:02 to 14:05) gave
+the database of shard-eco-1 and shard-eco-2 byte for byte (MD5
+``049bfe46...``), with the same summary line::
+
+   ECO, extracted: setup 1.5 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.5 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+
+Top
+---
+
+The top's stages, from the logs. Every figure up to global routing equals
+scratch run top-tree-1's, which started from clean-1's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - synthesis to power grid
+     - 13:04
+     - 23,818 cells synthesized
+   * - placement
+     - 13:11
+     - 64 partition input pins over 80% of their limit on 16 nets, drivers
+       sized up, 56 given a buffer, 0 left
+   * - detailed placement
+     - 13:14
+     - 28,205 placed cells; setup -28.3 ps on the placement estimate
+   * - clock tree
+     - 13:20
+     - partitions on a trunk of 6 buffers; the top's tree on
+       ``core_clk_partition_trunk_4_net`` with no delay buffer at its root;
+       12 delay buffers to the near copies; after repair ``core_clk at
+       slow: 5319 registers, latency 498.3 to 565.1 ps, mean 524.9 ps``
+       (330.3 ps at fast); setup -0.3 ps
+   * - stitch
+     - 13:24
+     - chain heads 5.2 to 90.2 um from their ports; setup +11.4 ps, hold
+       +8.7 ps
+   * - global route
+     - 13:37
+     - no overflow (26.19% usage); -28.4 ps before repair, then
+       ``setup 37.3 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew
+       violations`` after the third round; 32,823 cells, SLVT 0.0%
+   * - detailed route
+     - started 13:37
+     - 20,081 violations after the first iteration, then 5,668, 3,932,
+       821, 387 and 306 after the sixth (15:06)

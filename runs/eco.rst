@@ -119,3 +119,25 @@ The first round's detailed route went from 1,261 violations to 0 in 56
 minutes (peak 26.9 GB), the second's in 40. The setup miss left is the scan input path of ``scan_in[6]``
 (section "Top ECO" of the ECO record). The stage now runs one round a
 session with the router held.
+
+shard-eco-t12
+=============
+
+A trial of the partition's ECO with its setup aim raised from the flow's
+5 ps to 12 ps (one line added to a scratch copy of ``eco/kit_eco.tcl``), on
+clean-2's partition database (route-6's byte for byte) and the updated kit
+of the same clone, at 3 threads. Shard-eco-1 and shard-eco-2 had ended at
++1.5 ps: the Vt swaps left +5.7 ps, just over the 5 ps aim, and round 1's
+two hold buffers and the final extraction took the rest. The trial's
+summary::
+
+   Vt swaps on the routed wires: 36 instances, 26 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 21.0 ps (TNS 0.0) at SS, 213.7 ps at FF; hold 2.9 ps at SS, -3.5 ps at FF; 0 slew and 0 capacitance violations
+   round 1: 2 instances new, resized or moved, 27419 held in place; 4 nets routed again
+   round 1, detailed route: 0 violations; 0 held wires kept exactly
+   ECO, extracted: setup 8.4 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.3 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 36 cells resized, 2 added, 0 removed, 0 moved; 4 nets routed again in 1 rounds; 0 banned instances
+
+The ECO script now aims at 12 ps at both levels (the top's repair stage
+aims at 12 ps too). The trial was not signed off; the ECO build of the
+clean build clean-2 carries the change.
