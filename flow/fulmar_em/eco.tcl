@@ -223,6 +223,97 @@ dict for {name master} $swapped_hold {
 lappend summary "Vt swaps for hold: [dict size $swapped_hold] instances to slower flavours on [expr {[llength $hold_paths] / 2}] paths under $hold_target ps"
 lappend summary [figures "after the Vt swaps for hold"]
 
+# Late port registers, by Vt alone. Sign-off holds the port registers within
+# 47.15 ps of the mean clock arrival at every corner. In clean-2 the routed
+# database had lk0_rsp_action[7]_reg and lk0_rsp_tag[1]_reg 51.6 and 49.5 ps
+# after the mean at the slow corner (the next latest 22.3 ps): each hangs on
+# a far-sink buffer of a gated branch that runs from its clock gate 70 um
+# west and back east to them, and the tree stage's estimate had them within
+# 41 ps. Where a port register is more than port_late_aim ps after the mean
+# at the slow corner on this stage's extraction, the clock buffers above it,
+# its own first and up to its clock gate, take the next faster flavour,
+# while it stays late, no port register comes earlier than the aim before
+# the mean, and setup and hold keep their floors. A swap keeps every wire.
+source flow/common/port_registers.tcl
+set port_late_aim 30.0
+proc port_offsets {registers} {
+  # each port register's offset from the mean arrival at the slow corner, in ps
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $registers $inst]} {
+      dict set offsets $inst [expr {([dict get $corners slow] - $mean) * 1e12}]
+    }
+  }
+  return $offsets
+}
+proc clock_buffers_above {register} {
+  # the buffers between a register's clock pin and the clock gate or root above it, nearest first
+  set buffers {}
+  set inst [[ord::get_db_block] findInst $register]
+  set input [$inst findITerm CLK]
+  while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers [$inst getName]
+    set input [$inst findITerm A]
+  }
+  return $buffers
+}
+set port_registers {}
+foreach name [core_port_registers] {
+  dict set port_registers $name 1
+}
+set offsets [port_offsets $port_registers]
+set late {}
+dict for {name offset} $offsets {
+  if {$offset > $port_late_aim} {
+    lappend late [list $name $offset]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set hold_floor [expr {min($hold_target, [sta::worst_slack -min -scene fast])}]
+set_case_analysis 0 [get_ports scan_en]
+set swapped_clock {}
+foreach pair [lsort -real -decreasing -index 1 $late] {
+  lassign $pair register offset
+  foreach name [clock_buffers_above $register] {
+    set offset [dict get $offsets $register]
+    if {$offset <= $port_late_aim} break
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set flavour [lindex [vt_flavours $master] 0]
+    if {$flavour eq ""} continue
+    replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+    set next [port_offsets $port_registers]
+    set earliest [tcl::mathfunc::min {*}[dict values $next]]
+    set setup_now [sta::worst_slack -max -scene slow]
+    unset_case_analysis [get_ports scan_en]
+    set hold_now [sta::worst_slack -min -scene fast]
+    set_case_analysis 0 [get_ports scan_en]
+    if {[dict get $next $register] >= $offset || $earliest < -$port_late_aim || $setup_now < $setup_floor || $hold_now < $hold_floor} {
+      replace_cell $inst [lindex [get_lib_cells $master] 0]
+      break
+    }
+    dict set swapped_clock $name $flavour
+    set offsets $next
+  }
+}
+set worst_late [tcl::mathfunc::max {*}[dict values $offsets]]
+set worst_early [tcl::mathfunc::min {*}[dict values $offsets]]
+set line [format "port registers: %d more than %.0f ps after the mean at slow; %d clock buffers to faster flavours; now %.1f to %+.1f ps from the mean" \
+  [llength $late] $port_late_aim [dict size $swapped_clock] $worst_early $worst_late]
+puts $line
+dict for {name master} $swapped_clock {
+  puts "  $name -> $master"
+}
+lappend summary $line
+lappend summary [figures "after the clock buffer swaps"]
+
 # A net that a repair removed with its buffer has no wire to keep.
 set unwired {}
 foreach name $wired_nets {
