@@ -306,10 +306,24 @@ shift simulation (``PASS: every scan flop shifted once, 4809 in 2 chains``,
 with the chain order of route-6's stitch stage) and the gate-level
 four-state run in plain Icarus (``FOUR-STATE PASS``).
 
-The setup margin of +1.5 ps is thinner than the signed-off build's +9.3 ps.
-The stage repairs with the flow's 5 ps setup margin, but it ends its rounds
-as soon as setup and hold are at least 0 on its extraction, so it keeps no
-margin of its own; that is open.
+The setup margin of +1.5 ps was thinner than the signed-off build's
++9.3 ps: the stage repaired with the flow's 5 ps setup aim, its Vt swaps
+stopped at +5.7 ps, and the hold buffers and the final extraction took the
+rest. The stage now aims setup repair at 12 ps, the top repair stage's aim.
+Built that way in the clean build clean-2's clone (``make
+signoff-eco-fulmar_shard SIGNOFF_ARGS=--record``, run by hand beside the
+top's build), on the same route-6 database::
+
+   ECO, extracted: setup 8.4 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.3 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 36 cells resized, 2 added, 0 removed, 0 moved; 4 nets routed again in 1 rounds; 0 banned instances
+   SIGNOFF PASS fulmar_shard_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures: setup +8.4 ps at SS, hold +8.1 ps at FF, 4,017.0 um2
+of cells, 305,123 um of wire, 33.24 mW (estimate), 60.36 pF of wire
+capacitance at SS; ``frozen``: 0 changes of outline, pins, pin order, ports,
+logic and placement, 36 cells resized, 2 added, 0 removed, 0 moved, 178
+nets routed again. The scan shift simulation and the gate-level four-state
+run were not run again on this ECO database.
 
 Top ECO
 =======

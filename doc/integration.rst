@@ -168,56 +168,60 @@ and the latest sink of any kind (rising edge).
      - ``core_clk``
      - SS
      - 5,319
-     - 574.6
-     - 531.4 to 628.0
-     - 246.7 to 636.8
+     - 533.6
+     - 502.8 to 563.0
+     - 487.8 (min) and 298.3 (max), see the note
    * - ``fulmar_em``
      - ``core_clk``
      - TT
      - 5,319
-     - 437.2
-     - 402.4 to 474.2
-     - 199.8 to 480.3
+     - 411.8
+     - 390.4 to 438.8
+     - 376.4 to 444.7
    * - ``fulmar_em``
      - ``core_clk``
      - FF
      - 5,319
-     - 358.1
-     - 328.1 to 386.4
-     - 171.8 to 391.2
+     - 341.0
+     - 324.5 to 368.8
+     - 173.5 to 373.8
    * - ``fulmar_em``
      - ``cfg_clk``
      - SS
      - 101
-     - 166.7
-     - 155.4 to 176.9
-     - 153.0 to 179.5
+     - 168.2
+     - 155.6 to 207.1
+     - 153.1 to 209.8
    * - ``fulmar_em``
      - ``cfg_clk``
      - TT
      - 101
-     - 127.4
-     - 118.4 to 135.6
-     - 116.7 to 137.5
+     - 128.7
+     - 118.8 to 158.2
+     - 117.0 to 160.1
    * - ``fulmar_em``
      - ``cfg_clk``
      - FF
      - 101
-     - 104.3
-     - 96.5 to 111.3
-     - 95.1 to 112.8
+     - 105.6
+     - 97.1 to 129.7
+     - 95.8 to 131.1
 
 The partition's rows come from run route-6, whose views and hand-off give
-the same figures. The top's rows were measured by the hand-off sessions on
-the final database of run top-route-5, the top's last signed-off database,
-with the partition's route-6 models.
+the same figures; clean-2's partition is route-6's database byte for byte.
+The top's rows were measured by the hand-off sessions (``make
+handoff-fulmar_em``) on the final database of the clean build clean-2, with
+the partition's models of the same build.
 
 .. note::
 
-   The top has been rebuilt since top-route-5. Once a top run signs off, its
-   rows must be replaced by the figures in that run's
-   ``build/handoff/fulmar_em/fulmar_em_CORNER.latency``, and this note by the
-   run's name.
+   The model's ``core_clk`` clock tree paths of clean-2's top are not yet
+   explained: at SS its ``min_clock_tree_path`` (487.8 ps, rise) lies above
+   its ``max_clock_tree_path`` (298.3 ps), and at FF the two lie 200 ps
+   apart (173.5 to 373.8 ps), while the registers' own arrivals span 60 ps
+   at SS. The models of top-route-5 gave 246.7 to 636.8 ps at SS. Until this
+   is settled, take the clock latency from the register rows above and
+   the latency files, not from the model's clock tree path.
 
 Port budgets and their reference
 ================================
@@ -537,8 +541,9 @@ These figures are estimates:
 
 These were not checked:
 
-* the views of the current top build and of the ECO build, since neither
-  has signed off yet (the top's figures here come from top-route-5);
+* the views of the ECO build of the top, which has not been built on
+  clean-2's top (the clock latency table above comes from clean-2; the
+  other top figures in this note come from top-route-5 where they name it);
 * reading the views into a chip-level timing or place-and-route tool;
 * the hand-off constraints in any timer but OpenROAD's, in particular
   whether it finds the reference registers by their names, which hold the

@@ -758,9 +758,11 @@ Each level repairs with margins that its sign-off has been seen to keep.
      - 320 ps; 150 ps at partition inputs
      - routed nets came out slower than the global route's estimate
    * - Port register arrival
-     - within 20 ps of the mean at the tree and after stitching
+     - within 20 ps of the mean at the tree and after stitching; no later
+       than 30 ps after it in the repair stage on the routed extraction
      - 47.15 ps
-     - routing moves the arrivals by up to 22 ps
+     - routing moves the arrivals by up to 22 ps; clean-2's routed top had
+       two registers at +49.5 and +51.6 ps
 
 Routing again on a routed database (the kit-update ECO, and any repair
 round after detailed routing) holds every net that the round does not
@@ -777,7 +779,16 @@ the routed top").
 The top's repair stage works on the routed, extracted database. It swaps
 Vt flavours first, which keeps every wire, and where setup, hold or slew
 still misses after the swaps it runs one round of sizing, buffering and
-routing again under these rules. The round's slew repair aims at 10% under
+routing again under these rules. Its Vt swaps serve the port registers'
+clock arrival too: a port register more than 30 ps after the mean at SS
+gets faster flavours on the clock buffers above it, its own first and up to
+its clock gate, while setup and hold keep their figures and no port register
+comes more than 30 ps before the mean. In clean-2 two output registers of
+lookup port 0, each on a far-sink buffer at the end of a gated branch that
+runs 70 um west from its clock gate and back, came 49.5 and 51.6 ps after the
+mean on the routed database; five buffers taken to SLVT brought them to
++29.4 ps. Clock gates keep their flavour, since the late kit update bans
+the SLVT ones. The round's slew repair aims at 10% under
 the libraries' 320 ps for every net. It does not yet aim at a partition
 pin's own 150 ps limit, which the placement stage's pin buffers meet.
 

@@ -268,6 +268,134 @@ scratch run top-tree-1's, which started from clean-1's placement.
        ``setup 37.3 ps (TNS 0.0), hold 10.0 ps with scan_en free, 0 slew
        violations`` after the third round; 32,823 cells, SLVT 0.0%
    * - detailed route
-     - started 13:37
-     - 20,081 violations after the first iteration, then 5,668, 3,932,
-       821, 387 and 306 after the sixth (15:06)
+     - 15:36
+     - ``detailed route: 0 violations`` after 13 iterations (20,081 after
+       the first, then 5,668, 3,932, 821, 387, 306, 212, 189, 137, 115,
+       29, 4 and 0); 1 h 56 min at 12 threads, peak 21.3 GB; 427,200 vias
+   * - repair
+     - 15:41
+     - ``routed, extracted: setup -14.6 ps (TNS -15.9) at slow, hold 1.1 ps
+       at fast with scan_en free, 1 slew violations``; 8 Vt swaps for setup
+       and slew, 7 for hold, no round of sizing and routing needed;
+       ``after the Vt swaps for hold: setup 13.0 ps (TNS 0.0) at slow, hold
+       6.3 ps at fast with scan_en free, 0 slew violations``
+   * - finish
+     - 15:42
+     - ``func slow: setup 13.0 ps (TNS 0.0), hold 25.4 ps``; ``func fast:
+       setup 197.2 ps (TNS 0.0), hold 6.3 ps``
+
+The first sign-off of the top
+-----------------------------
+
+``signoff run signoff/fulmar_em.toml -j 8 --record`` from the Makefile,
+15:42 to 16:13::
+
+   SIGNOFF FAIL fulmar_em (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+- ``slack`` failed on the pending list alone: ``fail pending/*: nothing
+  fails under the pending row fulmar_em:slack:*: remove the row``. Every
+  slack item passed: setup +13.0 ps at SS, hold +6.3 ps at FF (+16.7 ps at
+  TT), shift setup +670 ps.
+- ``clocks`` failed one item: ``fail port_skew/func/SS/core_clk: 0.051628 ns
+  (at most 0.04715), lk0_rsp_action[7]_reg/CLK at 0.5818, mean 0.5302; 2 of
+  1044 port registers over``. The other was ``lk0_rsp_tag[1]_reg`` at
+  +49.5 ps; the next latest port register stood at +22.3 ps and the
+  earliest at -19.6 ps. Each of the two hangs on a far-sink buffer
+  (``clkbuf_far_215353``, ``clkbuf_far_315354``) of the gated branch under
+  clock gate ``_1002_``, which runs from the gate at x = 125 um west through
+  three BUFx12 to x = 56 um and back east to the registers at x = 111 and
+  121 um. The tree stage's estimate had put the latest port register at
+  +40.5 ps, over the stage's 20 ps aim, but the tree stage only takes out
+  delay buffers above late registers, and this branch has none.
+
+Every other check passed, ``drc``, ``lvs`` and ``routing`` among them; the
+recorded figures: 32,823 placed cells, 5,027.1 um2 of cells, 679,305 um of
+wire, 166.7 mW (estimate), IR drop 0.75% (estimate), clock slew 45.6 ps,
+105,219 cells in all levels.
+
+The top's repair stage now takes the clock buffers above a port register
+that is more than 30 ps after the mean at SS to faster Vt flavours, which
+keeps every wire (commit 940bf0e; the specification, "Timing closure
+rules"). Tried first on a scratch copy of the stage on clean-2's routed
+database::
+
+   port registers: 2 more than 30 ps after the mean at slow; 5 clock buffers to faster flavours; now -19.5 to +29.4 ps from the mean
+   after the clock buffer swaps: setup 13.0 ps (TNS 0.0) at slow, hold 6.3 ps at fast with scan_en free, 0 slew violations
+
+The row ``fulmar_em:slack:*`` left the pending list in the same commit.
+``make signoff SIGNOFF_ARGS=--record`` then ran again in the clone, pulled
+to 940bf0e, from 16:17: the partition's sign-off again, and the top from its
+repair stage, since only the repair stage's script had changed among the
+stages' inputs.
+
+The sign-off at 940bf0e
+-----------------------
+
+The partition's sign-off ran again, with the top's repair and finish stages
+beside it (16:17 to 16:23)::
+
+   SIGNOFF PASS fulmar_shard: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The repair stage gave the scratch copy's figures line for line (``port
+registers: 2 more than 30 ps after the mean at slow; 5 clock buffers to
+faster flavours; now -19.5 to +29.4 ps from the mean``; ``after the clock
+buffer swaps: setup 13.0 ps (TNS 0.0) at slow, hold 6.3 ps at fast with
+scan_en free, 0 slew violations``). The top's final database (MD5
+``963a0bd6...``) was written at 16:23, and ``signoff run
+signoff/fulmar_em.toml -j 8 --record`` from the Makefile ran from 16:23 to
+16:53::
+
+   SIGNOFF PASS fulmar_em: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both levels of one clean build give SIGNOFF PASS, the ``goals`` check (the
+outlines of 18,000 and 104,300 um2 at most) among the passed checks.
+``lock`` is not applicable in a clone without the locked limits beside it;
+the repository's own copy of them was read. The top's figures, recorded in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fulmar_em (clean-2)
+     - top-route-5 (the last signed-off top before)
+   * - setup at SS, func
+     - +13.0 ps
+     - +8.9 ps
+   * - hold, worst corner (FF)
+     - +6.3 ps (+16.7 ps at TT)
+     - +1.5 ps
+   * - setup in shift at SS
+     - +670 ps
+     - +630 ps
+   * - port skew (limit 47.15 ps), clock slew at TT (limit 60 ps)
+     - 38.9 ps, 45.6 ps
+     - met
+   * - mean core_clk arrival at the top's registers, SS / TT / FF
+     - 530.1 / 407.1 / 336.5 ps
+     - 574.6 / 437.2 / 358.1 ps (hand-off sessions)
+   * - placed cells, cell area
+     - 32,823; 5,027.1 um2
+     - 36,698 (top-route-6); 4,980.3 um2
+   * - wire length
+     - 679,305 um
+     - 672,313 um
+   * - power (estimate), IR drop (estimate)
+     - 166.7 mW, 0.75%
+     - 167.0 mW, 0.75%
+   * - die
+     - 104,211.7 um2
+     - 104,211.7 um2
+
+The partition's kit-update ECO, with the setup aim raised to 12 ps, by
+``make signoff-eco-fulmar_shard SIGNOFF_ARGS=--record`` run by hand in the
+same clone (15:34 to 16:42, beside the top's runs)::
+
+   ECO, extracted: setup 8.4 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.3 ps at SS, 10.3 ps at FF; 0 slew and 0 capacitance violations
+   SIGNOFF PASS fulmar_shard_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The hand-off views of both levels of clean-2, by ``make handoff-fulmar_em
+HANDOFF_THREADS=4`` run by hand in the clone once the top's final database
+was written (16:27 to 16:43)::
+
+   check_handoff: PASS

@@ -349,3 +349,23 @@ produce the figure.
      - -
      - -
      - top_route.rst
+   * - shard-eco-t12
+     - fulmar_shard
+     - scratch: the partition's kit-update ECO with its setup aim at 12 ps instead of 5 ps, on route-6's database (clean-2's); not signed off
+     - +8.4 (raised capacitance)
+     - 0
+     - +10.3 (FF)
+     - -
+     - 0 router violations
+     - -
+     - eco.rst
+   * - clean-2
+     - both
+     - ``make signoff`` on a fresh clone of 3c8418d on a new machine: partition byte for byte route-6's database, SIGNOFF PASS (27 passed); top routed with 0 violations in 1 h 56 min, first sign-off FAIL on port skew (two port registers at +51.6 and +49.5 ps against 47.15 ps) and on a pending row left over; repair stage redone at 940bf0e with clock-buffer Vt swaps for late port registers
+     - +9.3 (partition); +13.0 (top)
+     - 0; 0
+     - +8.4 (partition, FF); +6.3 (top, FF)
+     - 0 (top, global route)
+     - partition 0; top 0 router violations, drc passes
+     - 17,995.8 and 104,211.7 um2 die
+     - clean_build.rst

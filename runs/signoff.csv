@@ -4,19 +4,19 @@ fulmar_em,bench_lookup_latency_cycles,12
 fulmar_em,bench_lookups_per_cycle,3.999
 fulmar_em,bench_traffic_end_ns,128689
 fulmar_em,bench_traffic_start_ns,125860
-fulmar_em,cell_area_um2,4980.34
+fulmar_em,cell_area_um2,5027.13
 fulmar_em,core_area_um2,104204
 fulmar_em,die_area_um2,104212
 fulmar_em,excepted_endpoints,16868
 fulmar_em,exceptions,19
-fulmar_em,hold_slack_ns,0.001542
+fulmar_em,hold_slack_ns,0.006297
 fulmar_em,max_delays_ns,18.943
 fulmar_em,period_ns,0.943
-fulmar_em,power_mw,166.983
-fulmar_em,setup_slack_ns,0.008915
-fulmar_em,synth_cells,23818
+fulmar_em,power_mw,166.693
+fulmar_em,setup_slack_ns,0.012958
+fulmar_em,synth_cells,23823
 fulmar_em,timed_endpoints,34644
-fulmar_em,wire_length_um,672313
+fulmar_em,wire_length_um,679305
 fulmar_shard,bench_insert_commit_cycles,269
 fulmar_shard,bench_lookup_latency_cycles,12
 fulmar_shard,bench_lookups_per_cycle,3.999
@@ -44,10 +44,10 @@ fulmar_shard_eco,core_area_um2,17706.8
 fulmar_shard_eco,die_area_um2,17995.8
 fulmar_shard_eco,excepted_endpoints,0
 fulmar_shard_eco,exceptions,1
-fulmar_shard_eco,hold_slack_ns,0.008119
+fulmar_shard_eco,hold_slack_ns,0.008113
 fulmar_shard_eco,period_ns,0.943
-fulmar_shard_eco,power_mw,33.2352
-fulmar_shard_eco,setup_slack_ns,0.001516
+fulmar_shard_eco,power_mw,33.2353
+fulmar_shard_eco,setup_slack_ns,0.008358
 fulmar_shard_eco,synth_cells,22565
 fulmar_shard_eco,timed_endpoints,25826
-fulmar_shard_eco,wire_length_um,305125
+fulmar_shard_eco,wire_length_um,305123

@@ -16,45 +16,37 @@ pools, rebuild unit, register port and four shadow SRAMs. The shard
 
 ![fulmar_em routed](doc/images/fulmar_em_routed.png)
 
-*The top's final database of run top-route-5 (build of commit a93d094),
-347.4 x 300.0 um, drawn by `make picture-fulmar_em` (picture of the
-commit that adds this README): standard cells in blue (logic), green (flops)
-and red (clock), SRAMs orange, each partition copy drawn from the
-partition's own layout, M4 to M7 wiring light grey.*
+*The top's final database of the clean build clean-2 (commit 940bf0e's
+build, `runs/clean_build.rst`), 347.4 x 300.0 um, drawn by
+`make picture-fulmar_em`: standard cells in blue (logic), green (flops) and
+red (clock), SRAMs orange, each partition copy drawn from the partition's
+own layout, M4 to M7 wiring light grey. The top's own cells fill the west
+column, the spine and the central column.*
 
 ## Status
 
-The top is **not signed off** at this commit; the partition is. The figures
-below name the run that made them. Clean-1's partition was built at commit
-d4b97c3 and its top's second build at commit 38791ee; no file that the
-partition's stages read has changed since the first, and none that the
-top's stages read since the second.
+Figures below come from the clean build clean-2: `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 3c8418d with an empty
+`build/`, on a new machine, pulled to commit 940bf0e before the top's repair
+stage was redone (the only stage input that changed in between is that
+stage's script). The partition's database is byte for byte that of route-6
+and clean-1.
 
-- Clean build clean-1 (`make signoff` in a fresh clone with an empty
-  `build/`, `runs/clean_build.rst`): the partition is byte for byte the
-  database of run route-6 and gives `SIGNOFF PASS fulmar_shard` (28 passed;
-  `lock` is not applicable in a clone without the locked limits beside it).
-  The top passed global routing (setup +7.9 ps, hold +10.0 ps, 0 slew
-  violations on the estimate), but its detailed routing ended with 4
-  violations at two south pins that stood at the shadow memories' edges: a
-  regression of commit 2317d7b had narrowed the placement stage's pin
-  exclusions to the partitions. Commit 38791ee restores them and makes the
-  stage stop on such a pin. Rebuilt from placement at that commit in the
-  same clone, the top reached global routing with no overflow but setup
-  -49.5 ps (TNS -274.0): a scan input path from the south edge to the
-  first register of chain 6 in the west column, and rebuild-unit paths
-  whose registers hang on clock branches that share only the root. It was
-  not routed, and these need a change at their cause first (pending row
-  `fulmar_em:slack:*`).
-- The last signed-off top is top-route-5 (commit a93d094). Top-route-6
-  failed sign-off on partition pin slew, output setup (-0.36 ps) and port
-  skew; clean-1's flow carries the fixes for all three, and their pending
-  rows gave way to clean-1's own row until its top is routed and judged.
-- The top's repair stage now sizes, buffers and routes again on the routed
-  database where its Vt swaps leave a miss, holding every unchanged net's
-  wire (`flow/common/keep_wires.tcl`). Run top-repair-1 on top-route-6's
-  routed database: one round, 0 router violations, all 37,853 held nets
-  kept exactly (`runs/top_eco_drt.rst`).
+- `SIGNOFF PASS fulmar_shard: 27 passed` (clean-2).
+- `SIGNOFF PASS fulmar_em: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, faults, record` (clean-2, top redone from its repair
+  stage at 940bf0e): setup +13.0 ps at SS, hold +6.3 ps at FF, port skew
+  38.9 ps, 0 router violations, drc passes. Clean-2's first top sign-off,
+  at 3c8418d, had failed on port skew (two output registers of lookup
+  port 0 at +51.6 and +49.5 ps against 47.15 ps) and on a pending row that
+  no longer applied; the repair stage now takes the clock buffers above
+  such registers to faster Vt flavours.
+- The partition's kit-update ECO with the setup aim raised to 12 ps
+  (`make signoff-eco-fulmar_shard`, run by hand in the same clone):
+  `SIGNOFF PASS fulmar_shard_eco: 28 passed`, setup +8.4 ps and hold
+  +8.1 ps on the updated kit (+1.5 ps setup before the aim was raised).
+- CI (`.ci/run` in a fresh clone of 3c8418d with an empty `HOME`) passed in
+  11 minutes.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
@@ -62,90 +54,77 @@ Closed:
 - the top-level testbench; lock, design, bench, coverage and mutants pass at
   both levels (bench 3.999 lookups per cycle, 12 cycles, 269 cycles), and
   coverage runs in CI;
-- the partition from synthesis to GDS, its full `signoff run`, scan shift
-  simulation, SLVT share and gate-level four-state run;
+- the partition from synthesis to GDS and its full sign-off, rebuilt the
+  same byte for byte on a new machine;
+- the top from synthesis to GDS and its full sign-off, in the same clean
+  build as the partition's: SIGNOFF PASS at both levels from one `make
+  signoff` (clean-2), the outline goals included;
+- the top's clock tree: the partitions on a buffered trunk up the central
+  column, the top's own tree hung on it where its registers meet the far
+  copies, and each scan chain started at the register nearest its port
+  (global route +37.3 ps setup in clean-2, against -49.5 ps in clean-1);
+- the top's repair stage: Vt swaps on the routed wires for setup, hold and
+  late port registers, and a round of sizing, buffering and routing again
+  with every unchanged wire held (run top-repair-1, `runs/top_eco_drt.rst`);
 - the four-state reset simulation on both final netlists in plain Icarus
-  with the kit's cell models: `FOUR-STATE PASS` on the partition (route-6)
-  and on the top (top-route-6, 0 unknown control outputs), besides the run
-  on the RTL that Yosys elaborates;
-- flat timing's clock balance and port reference: on top-route-6 with
-  route-6, hold passes at every corner in both modes and the paths out of
-  and inside the partitions pass;
-- the partition's pin order (the placer's, with each bus on one edge and
-  every pin on its layer's track);
-- the late kit update as a script (`make kit-update`) and the count of
-  banned instances (0 at both signed-off levels);
-- hand-off views by make (`make handoff`, `doc/integration.rst`), tried on
-  the partition's route-6 and the top's top-route-5 databases; the
-  constraints are written with their reference registers resolved, so they
-  need no file of the sign-off command, and the abstracts' pin and
-  obstruction rectangles lie inside the outline (both held by the views'
-  self-check);
-- the top's repair stage routing again on a routed database (run
-  top-repair-1);
-- the partition's kit-update ECO (`eco/kit_eco.tcl`, then named
-  `eco/fulmar_shard_eco.tcl`, `make kit-eco-fulmar_shard`): on route-6's database, run shard-eco-1 gives
-  `SIGNOFF PASS fulmar_shard_eco: 29 passed` on the updated kit's
-  extraction rules and Liberty, with its `[frozen]` table (32 cells resized,
-  2 added, none moved), setup +1.5 ps and hold +8.1 ps (`doc/eco.rst`,
-  `runs/eco.rst`); built again by `make signoff-eco-fulmar_shard` in
-  clean-1's clone (shard-eco-2), it gives the same database byte for byte
-  and `SIGNOFF PASS fulmar_shard_eco: 28 passed`; its hand-off views by
-  `make handoff-fulmar_shard` with the updated kit pass their self-check.
+  with the kit's cell models, besides the run on the RTL that Yosys
+  elaborates; the partition's pin order;
+- the late kit update as a script (`make kit-update`), the count of banned
+  instances, and the partition's kit-update ECO (`eco/kit_eco.tcl`);
+- hand-off views by make (`make handoff`, `doc/integration.rst`): clean-2's
+  views of both levels pass their self-check.
 
 Open:
-- the top's sign-off and SIGNOFF PASS at both levels from one clean
-  `make signoff` (clean-1's top stopped at global route with setup
-  -49.5 ps, `runs/clean_build.rst`);
-- flat timing: setup -7.1 ps at SS into the partitions on top-route-6
-  (from -18.6 ps on top-route-5), through a chain of weak repair buffers
-  (`runs/flat_timing.rst`, section "Sixth run"); not yet run on clean-1;
-- the top's kit-update ECO (`make kit-eco-fulmar_em`,
-  `signoff/fulmar_em_eco.toml`): on top-route-6 its latest trial (top-eco-t5)
-  routed its first round with 0 router violations and every held wire kept,
-  but setup stays at -30.8 ps on one scan input path after the round's
-  repair (`doc/eco.rst`, section "Top ECO"); not yet run on a signed-off
-  top, and `make signoff-eco` has not run;
+- flat timing on clean-2's final databases: FLAT_OPEN
+- the top's kit-update ECO on a signed-off top (`make kit-eco-fulmar_em`,
+  `signoff/fulmar_em_eco.toml`): not yet run on clean-2's top; its last
+  trial (top-eco-t5, on top-route-6) routed its round with 0 violations and
+  every held wire kept, but ended at setup -30.8 ps on a scan input path
+  that the chain heads have since shortened (`doc/eco.rst`, "Top ECO");
+- the hand-off views of the ECO build, and release 1.0 (`signoff run
+  --release` on all four configurations from one clean `make signoff`);
+- the top's timing model of clean-2 gives `core_clk` a
+  `min_clock_tree_path` above its `max_clock_tree_path` at SS (487.8 ps
+  against 298.3 ps, rise), which is not yet explained; the register
+  latencies of its latency files are consistent (502.8 to 563.0 ps at SS);
 - the repair round's slew repair aims at the libraries' 320 ps for every
   net, not at a partition pin's 150 ps (the placement stage's pin buffers
-  meet that limit);
+  meet that limit, and clean-2's repair needed no round);
 - the top's detailed routing did not repeat at the same input and thread
-  count (clean-1's second attempt had 36 violations after the iteration
-  where its first, stopped later, had 8, and ended with 4), so a rebuild
-  may route differently;
-- the partition ECO's thin setup margin (+1.5 ps), the hand-off views of
-  the top's ECO build, and release 1.0.
+  count in clean-1, so a rebuild may route differently;
+- the scan shift simulation and the gate-level four-state run on the
+  partition's ECO database with the 12 ps aim.
 
 ## Targets and results
 
 Bench figures are from the testbench on the RTL (`signoff run --only bench`).
-Partition figures are from its signed-off run route-6, top figures from its
-last signed-off run top-route-5, unless a cell names top-route-6.
+Level figures are from the clean build clean-2's sign-off runs, unless a
+cell names another run.
 
 | Target | Limit | fulmar_shard | fulmar_em | Source |
 |---|---|---|---|---|
 | Sustained lookups per cycle | at least 3.8 | | 3.999 | bench, test=workload |
 | Lookup latency (cycles) | at most 14 | | 12 | bench, test=latency |
 | Insert to commit (cycles) | at most 300 | | 269 | bench, test=insert |
-| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +8.9 ps; top-route-6 -0.36 ps | sign-off slack |
-| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | +630 ps | sign-off slack |
-| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +1.5 ps (FF); top-route-6 +1.1 ps | sign-off slack |
-| Slew at SS | at most 320 ps, 150 ps at partition inputs | met | met (top-route-5, before the 150 ps input limit); top-route-6 64 pins over, worst 241.9 ps | sign-off electrical |
-| Clock pin slew at TT, port skew | at most 60 ps, 47.15 ps | met | met; top-route-6 port skew 63.0 ps | sign-off clocks |
+| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +13.0 ps | sign-off slack |
+| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | +670 ps | sign-off slack |
+| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +6.3 ps (FF) | sign-off slack |
+| Slew at SS | at most 320 ps, 150 ps at partition inputs | met | met | sign-off electrical |
+| Clock pin slew at TT, port skew | at most 60 ps, 47.15 ps | met | met: clock slew 45.6 ps, port skew 38.9 ps | sign-off clocks |
 | Die area | at most 18,000 and 104,300 um2 | 17,996 um2 | 104,211.7 um2 | sign-off goals |
 | Partition utilization | 56% | 56.15% placed, 58.8% final | | check_floorplan, sign-off placement |
 | Plain channels between partitions | at most 10 um | | none (abutted) | check_floorplan |
-| SLVT share | at most 25% | 0.1% (14 cells) | 0.1% (46 cells) | scripts/vt_share.tcl |
+| SLVT share | at most 25% | 0.1% (14 cells) | 0.0% (7 cells) | scripts/vt_share.tcl |
 | Static IR drop | 1.0% partition, 2.0% top | 0.39% (estimate: SRAM power from the project's per-macro figures) | 0.75% (estimate: SRAM power from the project's per-macro figures) | sign-off ir |
-| Power, workload | | 33.2 mW (estimate: SRAM power from the project's per-macro figures) | 167.0 mW (estimate: each partition at its own 33.2 mW, SRAMs from per-macro figures) | sign-off power |
-| Routing violations, DRC, LVS | clean | clean | routing clean; drc passes (258 rules run); LVS clean (metal traced to the pins; the kit has no LVS deck) | sign-off routing, drc, lvs |
-| Cells, synthesized | ceiling 44,000 / 36,000 | 22,565 | 23,818 | sign-off size |
-| Cells, placed (no taps or fillers) | | 27,419 | 36,698 (top-route-6); whole engine 146,374 | project count, see the specification, "Placed cells" |
+| Power, workload | | 33.2 mW (estimate: SRAM power from the project's per-macro figures) | 166.7 mW (estimate: each partition at its own 33.2 mW, SRAMs from per-macro figures) | sign-off power |
+| Routing violations, DRC, LVS | clean | clean | routing clean (0 router violations); drc passes; LVS clean (metal traced to the pins; the kit has no LVS deck) | sign-off routing, drc, lvs |
+| Cells, synthesized | ceiling 44,000 / 36,000 | 22,565 | 23,823 | sign-off size |
+| Cells, placed (no taps or fillers) | | 27,419 | 32,823; whole engine 142,499 (with four partitions) | sign-off placement figures |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
-| Four-state reset, gate level | no control output unknown | pass (route-6) | pass (top-route-6) | tb/four_state/run_gates.sh |
-| Flat timing across the hierarchy | slack at least 0 | | fails on top-route-6: setup -7.1 ps (SS) into the partitions, -0.5 ps on the top's own output path; hold met at every corner | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (shard-eco-1, and shard-eco-2 by make): setup +1.5 ps, hold +8.1 ps, 0 banned | stage written; on top-route-6 (top-eco-t5) 0 banned, setup -39.2 ps on the raised capacitance before repair and -30.8 ps after one round, routed with 0 violations and every held wire kept; no top ECO sign-off | sign-off with the updated kit |
+| Four-state reset, gate level | no control output unknown | pass | FOUR_STATE_TOP | tb/four_state/run_gates.sh |
+| Flat timing across the hierarchy | slack at least 0 | | FLAT_TIMING | scripts/flat_timing.sh |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (clean-2's clone, setup aim 12 ps): setup +8.4 ps, hold +8.1 ps, 0 banned, 36 cells resized, 2 added | not yet run on clean-2's top; on top-route-6 (trial top-eco-t5) setup -30.8 ps after one round | sign-off with the updated kit |
 
 ## Building and testing
 
@@ -179,15 +158,16 @@ exactly; `THREADS` sets only the checks' threads.
 layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
 `make handoff` writes the hand-off views of both levels (`doc/integration.rst`).
 `make kit-update` builds the late kit update under `build/kit_update`.
-In the clean build clean-1 the partition took 1 hour 26 minutes from
-synthesis to its views, with the top's synthesis beside it, and its full
-sign-off 9 minutes at `-j 8`. The top then took 40 minutes from its floorplan
-to the end of global routing (36 minutes from placement in its second
-build); its detailed routing at 12 threads took 3 hours 35 minutes in the
-second attempt, its last iterations on one worker each (1 hour 50 minutes in
-run top-route-6). The top's full sign-off took about 40 minutes at `-j 8` in
-earlier runs. The partition's kit-update ECO took 45 minutes at 3
-threads, its views 3 minutes and its sign-off 15 minutes at `-j 4`.
+In the clean build clean-2 the partition took 1 hour 44 minutes from
+synthesis to its views, with the top's synthesis and a CI run beside it, and
+its full sign-off 10 minutes at `-j 8`. The top then took 35 minutes from
+its floorplan to the end of global routing, 1 hour 56 minutes of detailed
+routing at 12 threads (peak 21.3 GB), 6 minutes for its repair and finish
+stages, and about 31 minutes for its full sign-off at `-j 8`. Clean-1's
+detailed routing, at the same thread count on an earlier placement, took
+3 hours 35 minutes. The partition's kit-update ECO took about 55 minutes at
+3 threads beside the top's runs, its views 3 minutes and its sign-off
+15 minutes at `-j 4`.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
