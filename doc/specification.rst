@@ -702,6 +702,17 @@ get delay buffers ahead of their drivers. So the top's registers and the
 far copies share the trunk's first buffers, and all the top's registers
 share the trunk below their tree.
 
+No offset between the levels is intended: the far copies' registers are
+balanced to the top's. In the clean build clean-2 the top's registers take
+``core_clk`` at a mean of 530.1 ps at SS, 407.1 ps at TT and 336.5 ps at FF
+(sign-off's sessions, clock pin driven by ``BUFx2_ASAP7_75t_R``); the
+partition's own registers arrive 246.1, 187.4 and 152.9 ps after its clock
+pin (its views, route-6), and at the clock tree stage the four copies' pin
+arrival plus that latency lay -0.7 to +8.6 ps from the top's registers at
+SS and -8.6 to -2.6 ps at FF. Flat timing of clean-2 reads the paths into
+the partitions within 1 ps of the top's own sign-off (run record "Flat
+timing across the hierarchy", section "Seventh run").
+
 The partitions had been sinks of the tree builder's macro tree, beside the
 clock gates. It balanced each one's pin arrival plus the view's latest
 clock tree path (275 ps at SS) against the registers, put delay-buffer

@@ -399,3 +399,33 @@ HANDOFF_THREADS=4`` run by hand in the clone once the top's final database
 was written (16:27 to 16:43)::
 
    check_handoff: PASS
+
+The project's own checks, by the same ``make signoff`` after the top's
+sign-off (16:53 to 17:14)::
+
+   check_floorplan: fulmar_shard meets its floorplan and scan targets
+   check_floorplan: fulmar_em meets its floorplan and scan targets
+   vt_share fulmar_shard: SLVT 0.1% of 27419 cells (limit 25%)
+   vt_share fulmar_em: SLVT 0.0% of 32823 cells (limit 25%)
+   PASS: every scan flop shifted once, 4809 in 2 chains
+   PASS: every scan flop shifted once, 24656 in 9 chains
+   FOUR-STATE PASS        (RTL elaborated by Yosys)
+   FOUR-STATE PASS        (partition netlist, plain Icarus)
+   FOUR-STATE PASS        (top netlist with the partition's, plain Icarus)
+   flat_timing: PASS
+
+The top has 7 SLVT cells: the 2 of the flow's repair and the 5 clock
+buffers of the late port registers. Flat timing is recorded in the run
+record "Flat timing across the hierarchy", section "Seventh run".
+
+State when this record was written (2026-12-25, 17:15)
+------------------------------------------------------
+
+Both levels of clean-2 give SIGNOFF PASS, and every script of the
+project's own passes on the same build. The stages up to the top's detailed
+routing were built at commit 3c8418d and the top's repair stage onward at
+940bf0e; between the two commits no input of an earlier stage changed, as
+the content stamps of those stages showed when make passed them at
+940bf0e. The make then went on to the kit-update ECO build
+(``signoff-eco``), which had not ended when this record was written; the
+top's ECO has not been built on clean-2.

@@ -366,3 +366,45 @@ Against top-route-5, every class moved as the changes meant:
 
 The top's own run and the flat run were not compared path by path on the
 boundary; the ``flat - top`` column compares the worst figures only.
+
+Seventh run (clean-2)
+=====================
+
+``FLAT_OUTPUT=build/flat_timing_hand bash scripts/flat_timing.sh`` in the
+clean build clean-2's clone, on the final databases of both levels and the
+parasitics of their sign-off runs (``SIGNOFF PASS`` at both levels), run by
+hand beside the make's own checks (275 s for both modes at three corners,
+4 threads)::
+
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   func   SS      setup  +0.012    0.000     +0.013   -0.001      +0.013    +0.012  +0.033  +0.015
+   func   SS      hold   +0.025    0.000     +0.025   +0.000      +0.025    +0.135  +0.093  +0.028
+   func   FF      setup  +0.204    0.000     +0.203   +0.001      +0.212    +0.386  +0.204  +0.243
+   func   FF      hold   +0.006    0.000     +0.006   +0.000      +0.006    +0.066  +0.018  +0.010
+   func   TT      setup  +0.141    0.000     +0.139   +0.002      +0.143    +0.256  +0.141  +0.194
+   func   TT      hold   +0.017    0.000     +0.017   -0.000      +0.017    +0.093  +0.044  +0.018
+   shift  SS      setup  +0.670    0.000     +0.670   +0.000      +0.670    +4.142  +7.520  +9.072
+   shift  SS      hold   +0.025    0.000     +0.025   +0.000      +0.025    +0.135  +0.093  +0.028
+   shift  FF      setup  +0.809    0.000     +0.809   +0.000      +0.809    +5.831  +7.686  +9.300
+   shift  FF      hold   +0.006    0.000     +0.006   +0.000      +0.006    +0.066  +0.018  +0.010
+   shift  TT      setup  +0.759    0.000     +0.759   +0.000      +0.759    +5.232  +7.623  +9.251
+   shift  TT      hold   +0.017    0.000     +0.017   -0.000      +0.017    +0.093  +0.044  +0.018
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   flat_timing: PASS
+
+Every class passes at every corner in both modes. Against top-route-6:
+
+- into the partitions: setup at SS from -7.1 ps to +12.0 ps. The top's
+  registers and the far copies now share the trunk's first buffers, and
+  the partitions' pins are driven by buffers of their own from the
+  placement stage (the specification, "Timing closure rules"); the top's
+  own figure (+13.0 ps) and the flat one differ by 1 ps, within the 5 ps
+  that the first class asked of boundary paths;
+- the top's own paths: setup +13.0 ps at SS (-0.5 ps on top-route-6), equal
+  to sign-off's;
+- hold: +6.3 ps at FF, the top's own figure; out of the partitions +18 ps
+  and inside them +10 ps at FF;
+- the flat run and the top's own sign-off agree within 2 ps at every
+  corner and mode.

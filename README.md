@@ -45,8 +45,15 @@ and clean-1.
   (`make signoff-eco-fulmar_shard`, run by hand in the same clone):
   `SIGNOFF PASS fulmar_shard_eco: 28 passed`, setup +8.4 ps and hold
   +8.1 ps on the updated kit (+1.5 ps setup before the aim was raised).
+- The project's own checks on clean-2's final databases, by the same
+  `make signoff`: floorplan check and SLVT share of both levels, scan shift
+  simulation (`PASS: every scan flop shifted once, 24656 in 9 chains` at the
+  top, 4,809 in 2 at the partition), the four-state reset run on the RTL
+  and on both final netlists (`FOUR-STATE PASS`), and flat timing
+  (`flat_timing: PASS`, also run by hand before the make reached it).
 - CI (`.ci/run` in a fresh clone of 3c8418d with an empty `HOME`) passed in
-  11 minutes.
+  11 minutes, and again on commit 4fe77b3 (the records of clean-2 before
+  this README's last figures).
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
@@ -59,6 +66,7 @@ Closed:
 - the top from synthesis to GDS and its full sign-off, in the same clean
   build as the partition's: SIGNOFF PASS at both levels from one `make
   signoff` (clean-2), the outline goals included;
+- flat timing across the hierarchy on clean-2's final databases (`runs/flat_timing.rst`, "Seventh run"), so `signoff/pending` is empty;
 - the top's clock tree: the partitions on a buffered trunk up the central
   column, the top's own tree hung on it where its registers meet the far
   copies, and each scan chain started at the register nearest its port
@@ -75,7 +83,6 @@ Closed:
   views of both levels pass their self-check.
 
 Open:
-- flat timing on clean-2's final databases: FLAT_OPEN
 - the top's kit-update ECO on a signed-off top (`make kit-eco-fulmar_em`,
   `signoff/fulmar_em_eco.toml`): not yet run on clean-2's top; its last
   trial (top-eco-t5, on top-route-6) routed its round with 0 violations and
@@ -122,8 +129,8 @@ cell names another run.
 | Cells, placed (no taps or fillers) | | 27,419 | 32,823; whole engine 142,499 (with four partitions) | sign-off placement figures |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
-| Four-state reset, gate level | no control output unknown | pass | FOUR_STATE_TOP | tb/four_state/run_gates.sh |
-| Flat timing across the hierarchy | slack at least 0 | | FLAT_TIMING | scripts/flat_timing.sh |
+| Four-state reset, gate level | no control output unknown | pass (clean-2) | pass (clean-2), 0 unknown control outputs | tb/four_state/run_gates.sh |
+| Flat timing across the hierarchy | slack at least 0 | | passes on clean-2 at SS, TT and FF in both modes: setup +12.0 ps into the partitions, +13.0 ps on the top's own paths, hold +6.3 ps (FF); flat and the top's own sign-off within 2 ps | scripts/flat_timing.sh |
 | Late kit update by ECO | every target on the new kit | SIGNOFF PASS (clean-2's clone, setup aim 12 ps): setup +8.4 ps, hold +8.1 ps, 0 banned, 36 cells resized, 2 added | not yet run on clean-2's top; on top-route-6 (trial top-eco-t5) setup -30.8 ps after one round | sign-off with the updated kit |
 
 ## Building and testing
