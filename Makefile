@@ -263,17 +263,20 @@ signoff-$(1): final-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The partition's sign-off runs while the top is built on its views (two
-# jobs). The top's sign-off follows it, since its check of levels reads the
-# partition's run, then the own checks, since flat timing reads both runs'
-# parasitics. The kit-update ECO build and its sign-off follow (signoff-eco,
-# in mk/eco.mk), and last the hand-off views of both builds (mk/handoff.mk).
+# The partition's sign-off and its kit-update ECO run while the top is built
+# on its views. The top's sign-off runs beside the top's ECO, and the own
+# checks beside the partition's ECO sign-off, since flat timing reads both
+# signed-off runs' parasitics. The top's ECO sign-off comes last of the
+# checks, since its check of levels reads the partition's ECO run. The
+# hand-off views of both builds close the run. No two jobs of one step hold
+# the router at once, so the peak stays near one top router's 27 GB.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-fulmar_shard final-fulmar_em || status=1; \
-	$(MAKE) --no-print-directory signoff-fulmar_em || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-fulmar_shard final-fulmar_em kit-eco-fulmar_shard || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-fulmar_em kit-eco-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory -k -j2 own-checks signoff-eco-fulmar_shard || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(BUILD)/eco HANDOFF_KIT=$(KIT_UPDATE) || status=1; \
 	exit $$status

@@ -123,17 +123,21 @@ flat-timing-eco:
 	FLAT_TOP=$(BUILD)/signoff/fulmar_em_eco FLAT_PARTITION=$(BUILD)/signoff/fulmar_shard_eco \
 	  FLAT_LIBRARIES=$(KIT_UPDATE)/lib/NLDM FLAT_OUTPUT=$(BUILD)/flat_timing_eco bash scripts/flat_timing.sh
 
-# The ECO build's sign-off: the partition's run first, since the top's ECO
-# is repaired on its views; banned instances, flat timing, scan shift and the
+# The ECO build's sign-off: the partition's run first, since the top's check
+# of levels reads it; banned instances, flat timing, scan shift and the
 # gate-level four-state run follow. The own checks' targets come later in
 # this file.
+.PHONY: eco-checks
 signoff-eco:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eco-fulmar_shard || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-fulmar_em || status=1; \
-	$(MAKE) --no-print-directory -k banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco \
-	  scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+eco-checks:
+	$(MAKE) --no-print-directory -k -j2 banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco \
+	  scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em
 
 # The project's own checks on the ECO build: scan shift simulation (the
 # chains keep the order that each level's stitch stage reported) and the
