@@ -170,7 +170,7 @@ and the latest sink of any kind (rising edge).
      - 5,319
      - 533.6
      - 502.8 to 563.0
-     - 487.8 (min) and 298.3 (max), see the note
+     - 487.8 to 572.9
    * - ``fulmar_em``
      - ``core_clk``
      - TT
@@ -184,7 +184,7 @@ and the latest sink of any kind (rising edge).
      - 5,319
      - 341.0
      - 324.5 to 368.8
-     - 173.5 to 373.8
+     - 309.2 to 373.8
    * - ``fulmar_em``
      - ``cfg_clk``
      - SS
@@ -213,15 +213,18 @@ The top's rows were measured by the hand-off sessions (``make
 handoff-fulmar_em``) on the final database of the clean build clean-2, with
 the partition's models of the same build.
 
-.. note::
-
-   The model's ``core_clk`` clock tree paths of clean-2's top are not yet
-   explained: at SS its ``min_clock_tree_path`` (487.8 ps, rise) lies above
-   its ``max_clock_tree_path`` (298.3 ps), and at FF the two lie 200 ps
-   apart (173.5 to 373.8 ps), while the registers' own arrivals span 60 ps
-   at SS. The models of top-route-5 gave 246.7 to 636.8 ps at SS. Until this
-   is settled, take the clock latency from the register rows above and
-   the latency files, not from the model's clock tree path.
+The model's clock tree paths include each partition's own clock latency.
+``write_timing_model`` picks the latest sink (and the earliest) with that
+latency added, but writes the chosen sink's path without it. On clean-2's
+top the latest sink at SS is a partition's clock pin, so the first
+hand-off gave a ``max_clock_tree_path`` of 298.3 ps, below the 487.8 ps
+minimum, and at FF a ``min_clock_tree_path`` of 173.5 ps. The hand-off
+script therefore writes both arcs again from ``report_clock_latency
+-include_internal_latency`` without derates, which leaves every arc that
+was right unchanged to the last digit. The hand-off check fails a model
+whose minimum lies above its maximum, or whose paths do not span its own
+registers' latency. The top rows above come from the corrected sessions on
+clean-2's final database (scratch run handoff-fix-1).
 
 Port budgets and their reference
 ================================

@@ -418,6 +418,42 @@ The top has 7 SLVT cells: the 2 of the flow's repair and the 5 clock
 buffers of the late port registers. Flat timing is recorded in the run
 record "Flat timing across the hierarchy", section "Seventh run".
 
+The top model's clock tree paths (handoff-fix-1)
+------------------------------------------------
+
+clean-2's top model had a ``core_clk`` ``min_clock_tree_path`` of 487.8 ps
+and a ``max_clock_tree_path`` of 298.3 ps at SS (rise). A session on the
+final database at SS with the partition's slow model printed, with the
+derates of the functional constraints::
+
+   fall -> fall
+    504.22         network latency u_control.u_rebuild/u_shadow1/u_mem/clk
+            337.71 network latency u_shard3/core_clk
+      0.00  310.16 internal clock latency
+   ---------------
+    504.22  647.87 latency
+
+The latest sink is a partition's clock pin once its own latency is added,
+and the model writes that sink's network latency alone. The hand-off
+script now writes both arcs again from ``report_clock_latency
+-include_internal_latency`` with the derates unset, as the model's own
+figures are. Its sessions on clean-2's top (scratch, 17:50 to 18:05) left
+every arc that was right unchanged and mended two::
+
+   handoff fulmar_em slow: core_clk max_clock_tree_path rise 298.25009 -> 572.854 ps
+   handoff fulmar_em fast: core_clk min_clock_tree_path rise 173.46617 -> 309.194 ps
+
+The hand-off check now compares each model's clock tree paths with each
+other and with its registers' latency. On clean-2's first hand-off it
+failed::
+
+   check_handoff fulmar_em: fulmar_em_slow.lib: pin core_clk min_clock_tree_path rise 487.8 above max 298.3
+   check_handoff fulmar_em: fulmar_em_slow.lib: pin core_clk clock tree paths 487.8 to 298.3 do not span its registers' 502.8 to 563.0
+
+and with the corrected SS and FF models in their place it passed. Its span
+test can't see a minimum that is too low, such as the FF model's 173.5 ps,
+since that still lies below the registers' earliest arrival.
+
 State when this record was written (2026-12-25, 17:15)
 ------------------------------------------------------
 

@@ -369,3 +369,13 @@ produce the figure.
      - partition 0; top 0 router violations, drc passes
      - 17,995.8 and 104,211.7 um2 die
      - clean_build.rst
+   * - handoff-fix-1
+     - fulmar_em
+     - scratch: hand-off sessions at SS, TT and FF on clean-2's final top with the clock tree paths written again from the clock latency report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_build.rst

@@ -83,6 +83,38 @@ def liberty_missing(text, level, ports):
     return [port for port in ports if port not in pins]
 
 
+CLOCK_TREE_PATH = re.compile(r'timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*'
+                             r'values\s*\(\s*"([^"]+)"\s*\)\s*;\s*\}\s*cell_fall\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"')
+
+
+def clock_tree_faults(text, level, latency):
+    """Each clock pin's clock tree paths: min below max, and spanning the registers' latency."""
+    match = re.search(rf'\bcell\s*\(\s*"?{re.escape(level)}"?\s*\)', text)
+    if not match:
+        raise ValueError(f"no cell {level}")
+    cell = braced(text, match.start())
+    registers = {clock: (float(low), float(high)) for clock, low, high in
+                 re.findall(r"^(\S+) registers \d+ mean \S+ min (\S+) max (\S+)\s*$", latency, re.M)}
+    faults = []
+    for clock, (low, high) in sorted(registers.items()):
+        pin = re.search(rf'\bpin\s*\(\s*"?{re.escape(clock)}"?\s*\)', cell)
+        if not pin:
+            faults.append(f"no pin {clock}")
+            continue
+        paths = {kind: (float(rise), float(fall)) for kind, rise, fall in CLOCK_TREE_PATH.findall(braced(cell, pin.start()))}
+        if set(paths) != {"min", "max"}:
+            faults.append(f"pin {clock} has clock tree paths {sorted(paths) or 'none'}, not min and max")
+            continue
+        for edge, early, late in zip(("rise", "fall"), paths["min"], paths["max"]):
+            if early > late:
+                faults.append(f"pin {clock} min_clock_tree_path {edge} {early:.1f} above max {late:.1f}")
+        # registers' arrivals at a rising edge, to half a picosecond
+        if paths["min"][0] > low + 0.5 or paths["max"][0] < high - 0.5:
+            faults.append(f"pin {clock} clock tree paths {paths['min'][0]:.1f} to {paths['max'][0]:.1f} "
+                          f"do not span its registers' {low:.1f} to {high:.1f}")
+    return faults
+
+
 def lef_missing(text, level, ports):
     match = re.search(rf"^\s*MACRO\s+{re.escape(level)}\s*$(.*?)^\s*END\s+{re.escape(level)}\s*$", text, re.S | re.M)
     if not match:
@@ -185,6 +217,11 @@ def check_level(folder, level, levels):
             faults.append(f"{name}: {error}")
         if missing:
             faults.append(f"{name}: lacks {len(missing)} of {len(ports)} ports, first {missing[:3]}")
+        try:
+            faults += [f"{name}: {fault}" for fault in clock_tree_faults(
+                (folder / name).read_text(), level, (folder / f"{level}_{corner}.latency").read_text())]
+        except ValueError as error:
+            faults.append(f"{name}: {error}")
         name = f"{level}_{corner}.spef"
         with open(folder / name) as file:
             head = file.read(2000)

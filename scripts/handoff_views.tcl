@@ -240,10 +240,11 @@ set_clock_latency -source 0 [all_clocks]
 set model $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
-# every input pin's slew limit, the slew at which the model was taken
 set file [open $model]
 set text [read $file]
 close $file
+
+# every input pin's slew limit, the slew at which the model was taken
 set limits {}
 foreach port $data_inputs {
   dict set limits [get_full_name $port] $data_slew
@@ -290,4 +291,61 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   puts $file "$clock reference [dict get $references $clock]"
 }
 close $file
+# The model takes each clock's latest sink with a partition's own clock
+# latency but writes the path without it, so a top whose latest sinks sit in
+# the partitions got a max_clock_tree_path below its min. Both arcs are
+# written again with the totals that report_clock_latency gives, without
+# the derates, as the model's other clock tree figures are.
+unset_timing_derate
+set file [open $model]
+set text [read $file]
+close $file
+foreach port $clock_ports {
+  set port_name [get_full_name $port]
+  set clocks [lmap clock [all_clocks] {
+    expr {$port_name in [lmap source [get_property $clock sources] {get_full_name $source}] ? [get_name $clock] : [continue]}
+  }]
+  if {[llength $clocks] != 1} {
+    error "clock port $port_name carries [llength $clocks] clocks"
+  }
+  sta::redirect_string_begin
+  report_clock_latency -clock [lindex $clocks 0] -include_internal_latency -digits 3
+  set report [sta::redirect_string_end]
+  set totals {}
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+      set section [expr {$from eq $to ? $from : ""}]
+    } elseif {$section ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      dict set totals min $section $early
+      dict set totals max $section $late
+    }
+  }
+  foreach edge {rise fall} {
+    if {![dict exists $totals min $edge]} {
+      error "report_clock_latency gives no $edge -> $edge latency for $port_name:\n$report"
+    }
+  }
+  set position [string first "pin(\"$port_name\")" $text]
+  if {$position < 0} {
+    error "$model has no pin $port_name"
+  }
+  foreach {bound edge} {min rise min fall max rise max fall} {
+    set next [string first "pin(" $text [expr {$position + 4}]]
+    set group [string first "timing_type : ${bound}_clock_tree_path;" $text $position]
+    set group_end [string first "timing()" $text [expr {$group + 1}]]
+    set pattern [format {cell_%s\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $edge]
+    if {$group < 0 || ($next > 0 && $group > $next) || ![regexp -indices -start $group $pattern $text -> value]
+        || ($group_end > 0 && [lindex $value 0] > $group_end)} {
+      error "$model: pin $port_name has no ${bound}_clock_tree_path cell_$edge"
+    }
+    set old [string range $text {*}$value]
+    set text [string replace $text {*}$value [dict get $totals $bound $edge]]
+    puts "handoff $level $corner: $port_name ${bound}_clock_tree_path $edge $old -> [dict get $totals $bound $edge] ps"
+  }
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
 puts "handoff $level $corner: timing model and parasitics written to $out"

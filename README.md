@@ -90,10 +90,6 @@ Open:
   that the chain heads have since shortened (`doc/eco.rst`, "Top ECO");
 - the hand-off views of the ECO build, and release 1.0 (`signoff run
   --release` on all four configurations from one clean `make signoff`);
-- the top's timing model of clean-2 gives `core_clk` a
-  `min_clock_tree_path` above its `max_clock_tree_path` at SS (487.8 ps
-  against 298.3 ps, rise), which is not yet explained; the register
-  latencies of its latency files are consistent (502.8 to 563.0 ps at SS);
 - the repair round's slew repair aims at the libraries' 320 ps for every
   net, not at a partition pin's 150 ps (the placement stage's pin buffers
   meet that limit, and clean-2's repair needed no round);
