@@ -401,6 +401,29 @@ set now [figures "after the Vt swaps, extracted"]
 # as it is with the signed-off build, so they are written out here for the
 # updated kit.
 set routed_again {}
+# Held nets beside a changed cell
+# The flow's search, frozen with the signed-off build, frees a held net whose
+# M1 or M2 wire crosses a changed cell or the site beside it. On clean-2's
+# top the first round then kept 3 M2 shorts and 2 M3 spacing violations for
+# eight iterations, so the ECO runs the same search over M1 to M3, ten sites
+# to each side and one row above and below.
+set search [info body nets_over_instances]
+set edits {
+  {set halo [$site getWidth]} {set halo [expr {10 * [$site getWidth]}]}
+  {set low {M1 M2}} {set low {M1 M2 M3}}
+  {set xh [expr {[$box xMax] + $halo}]} {set xh [expr {[$box xMax] + $halo}]
+    set yl [expr {max(0, [$box yMin] - $row)}]
+    set yh [expr {[$box yMax] + $row}]}
+  {[$box yMin]} {$yl}
+  {[$box yMax]} {$yh}
+}
+foreach {from to} $edits {
+  if {[string first $from $search] < 0} {
+    error "eco: the flow's nets_over_instances has no '$from'"
+  }
+}
+proc nets_beside_instances [info args nets_over_instances] [string map $edits $search]
+
 set router_violations 0
 set rounds 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -541,7 +564,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         lappend candidates $net
       }
     }
-    set over [nets_over_instances $candidates $changed_insts]
+    set over [nets_beside_instances $candidates $changed_insts]
     set free {}
     foreach net $over {
       dict set free [$net getName] 1
