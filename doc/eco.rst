@@ -221,6 +221,14 @@ cells only, since it holds the partitions as abstracts.
      - final database of run top-route-5
      - 667,895
      - 0
+   * - ``fulmar_shard``
+     - final database of the clean build clean-2 (route-6's byte for byte)
+     - 236,616
+     - 0
+   * - ``fulmar_em``
+     - final database of the clean build clean-2
+     - 666,682
+     - 0
 
 Neither level holds a banned cell, because the flow's own don't-use list
 already leaves out every xp and x1p drive, and the clock gates are LVT
@@ -322,8 +330,11 @@ Sign-off's figures: setup +8.4 ps at SS, hold +8.1 ps at FF, 4,017.0 um2
 of cells, 305,123 um of wire, 33.24 mW (estimate), 60.36 pF of wire
 capacitance at SS; ``frozen``: 0 changes of outline, pins, pin order, ports,
 logic and placement, 36 cells resized, 2 added, 0 removed, 0 moved, 178
-nets routed again. The scan shift simulation and the gate-level four-state
-run were not run again on this ECO database.
+nets routed again. On this ECO database ``make scan-sim-eco-fulmar_shard
+four-state-gates-eco-fulmar_shard banned-eco-fulmar_shard`` in the same
+clone then gave ``PASS: every scan flop shifted once, 4809 in 2 chains``,
+``FOUR-STATE PASS`` (536 cycles, 0 unknown outputs) and ``count_banned
+fulmar_shard: 0 banned instances of 236614``.
 
 Top ECO
 =======

@@ -406,7 +406,8 @@ set routed_again {}
 # M1 or M2 wire crosses a changed cell or the site beside it. On clean-2's
 # top the first round then kept 3 M2 shorts and 2 M3 spacing violations for
 # eight iterations, so the ECO runs the same search over M1 to M3, ten sites
-# to each side and one row above and below.
+# to each side and one row above and below, around every cell that a net
+# routed again reaches.
 set search [info body nets_over_instances]
 set edits {
   {set halo [$site getWidth]} {set halo [expr {10 * [$site getWidth]}]}
@@ -564,7 +565,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         lappend candidates $net
       }
     }
-    set over [nets_beside_instances $candidates $changed_insts]
+    # every standard cell on a net routed again, since the new wire needs its
+    # pins too; the macros' and partitions' edges stay held
+    set pinned {}
+    foreach inst $changed_insts {
+      dict set pinned [$inst getName] $inst
+    }
+    dict for {name net} $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          dict set pinned [$inst getName] $inst
+        }
+      }
+    }
+    set over [nets_beside_instances $candidates [dict values $pinned]]
     set free {}
     foreach net $over {
       dict set free [$net getName] 1
@@ -588,7 +603,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lappend summary $line
   }
   set signatures [wires_signatures $held]
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  # a report every eight iterations shows where a stuck route stands
+  detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 8 -droute_end_iter 64 -verbose 1
   set router_violations [detailed_route_num_drvs]
   set moved [wires_changed $signatures]
   wires_retype $held ROUTED
