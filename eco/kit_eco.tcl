@@ -369,8 +369,55 @@ dict for {inst_name net_name} [over_limit] {
     incr vt_drivers
   }
 }
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100
+
+# Setup by Vt alone: on each path under the aim at the slow corner, cells
+# take the next faster flavour of themselves, nearest the endpoint first,
+# while the endpoint gains and hold at the fast corner (scan_en free) stays
+# at or above its figure before. This goes through replace_cell, since
+# repair_timing -sequence vt_swap destroys the wires of every net on a cell
+# that it swaps (181 nets on clean-2's top, which then had no parasitics
+# until the round routed them).
+set wired_before [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+unset_case_analysis [get_ports scan_en]
+set hold_floor [expr {min(0.0, [sta::worst_slack -min -scene fast])}]
+set_case_analysis 0 [get_ports scan_en]
+set setup_paths {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
+    }
+  }
+  lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
+}
+foreach {endpoint_name cell_names} $setup_paths {
+  set endpoint [get_pins $endpoint_name]
+  foreach name $cell_names {
+    if {[get_property $endpoint slack_max] >= $setup_margin} break
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    foreach flavour [faster_flavours $master] {
+      set setup_before [get_property $endpoint slack_max]
+      replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+      unset_case_analysis [get_ports scan_en]
+      set hold_now [sta::worst_slack -min -scene fast]
+      set_case_analysis 0 [get_ports scan_en]
+      if {$hold_now < $hold_floor || [get_property $endpoint slack_max] <= $setup_before} {
+        replace_cell $inst [lindex [get_lib_cells $master] 0]
+        break
+      }
+      set master $flavour
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+    }
+  }
+}
 restrict
+set wired_after [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+if {$wired_after != $wired_before} {
+  error "eco: the Vt swaps left [expr {$wired_before - $wired_after}] nets without their wires"
+}
 set vt_swapped 0
 dict for {name record} [placement_snapshot] {
   if {![dict exists $vt_start $name]} {

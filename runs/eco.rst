@@ -141,3 +141,36 @@ summary::
 The ECO script now aims at 12 ps at both levels (the top's repair stage
 aims at 12 ps too). The trial was not signed off; the ECO build of the
 clean build clean-2 carries the change.
+
+top-eco-c2a and c2b
+===================
+
+The top's stage on clean-2's signed-off top (final database MD5
+``963a0bd6...``), with the partition's ECO views of the same clone (the
+12 ps aim, ECO database MD5 ``a5b5a8ed...``), at 12 threads with the
+router held. The first start (c2a) ran by ``make kit-eco-fulmar_em`` at
+commit cc84054, the second (c2b) by hand with the same command line at
+ec8262a. Both began alike::
+
+   Vt swaps on the routed wires: 85 instances, 15 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 12.7 ps (TNS 0.0) at SS, 206.3 ps at FF; hold 27.2 ps at SS, 2.5 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
+   round 1: 110 instances new, resized or moved, 32822 held in place; 220 nets routed again
+
+The scan input path that had stopped top-eco-t5 at -30.8 ps is gone: with
+each chain starting at the register nearest its port, setup after the Vt
+swaps is +12.7 ps on the raised capacitance.
+
+In c2a the held router left 207 nets over changed cells to the router and
+held 33,524. Its violations went 1,663, 103, 65, 7, 6, 5 and 5 over the
+first seven iterations (3 M2 shorts and 2 M3 spacing violations), and it was
+stopped in the eighth. The rule then widened to M1 to M3 and to ten sites
+and one row around each changed cell (ec8262a), which left 1,121 nets to
+the router in c2b. Its violations went 1,693, 95, 13, 11, 10 and 10 (M1 to
+M3 spacing and M2 shorts), and the kernel ended it for memory at 19:21
+(``Out of memory: Killed process 31089 (openroad.bin) ... anon-rss:24864676kB``),
+while the release run's partition ECO and sign-off ran beside it. Neither
+wrote a database or a violation report. The rule now also takes every
+standard cell that a net routed again reaches (4b80a40), since the new
+wires need those cells' pins as well, and the router writes its violations
+every eight iterations.
