@@ -557,6 +557,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # A resized cell that the legalizer moved takes back its master and place
+  # from the start of the round, and the new cells are legalized around it,
+  # since sign-off holds every signed-off cell where it stands. On clean-2's
+  # top one BUFx2 sized to BUFx4 had moved by two sites.
+  set restored {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} continue
+    lassign [dict get $start $name] master location orient
+    if {[$inst getLocation] eq $location} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $round_start $name] 0]]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    lappend restored $inst
+  }
+  if {[llength $restored]} {
+    set held_cells {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_cells $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held_cells {
+      $inst setPlacementStatus PLACED
+    }
+    set line "round $round: [llength $restored] resized cells moved by the legalizer, given back their master and place"
+    puts $line
+    lappend summary $line
+  }
   check_placement -verbose
 
   # the wires of every net on a new, resized or moved instance go
