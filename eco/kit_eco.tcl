@@ -393,7 +393,10 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5
   lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
 }
 foreach {endpoint_name cell_names} $setup_paths {
-  set endpoint [get_pins $endpoint_name]
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports $endpoint_name]
+  }
   foreach name $cell_names {
     if {[get_property $endpoint slack_max] >= $setup_margin} break
     set inst [get_cells $name]

@@ -174,3 +174,42 @@ wrote a database or a violation report. The rule now also takes every
 standard cell that a net routed again reaches (4b80a40), since the new
 wires need those cells' pins as well, and the router writes its violations
 every eight iterations.
+
+top-eco-c2c
+===========
+
+The same stage at 4b80a40, by hand in clean-2's clone (19:52 to 20:46, 12
+threads, nothing else running). With every standard cell on a net routed
+again taken into the rule, 2,668 nets were left to the router::
+
+   round 1: 110 instances new, resized or moved, 32822 held in place; 220 nets routed again
+   round 1: 31068 nets held in place, 2668 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
+
+Its violations went 1,733, 173, 135, 15, 8, 5, 5, 1 and 0 by the eighth
+iteration, so c2a, stopped in its seventh at 5, may well have ended clean
+too. The round's end::
+
+   round 1, detailed route: 0 violations; 31068 held wires kept exactly
+   ECO, extracted: setup -0.6 ps (TNS -0.6) at SS, 181.3 ps at FF; hold 26.7 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 85 cells resized, 109 added, 0 removed, 1 moved; 249 nets routed again in 1 rounds; 0 banned instances
+
+Sign-off of the result (``signoff run signoff/fulmar_em_eco.toml -j 8
+--record`` by hand, 20:49 to 21:03) failed on two items and passed every
+other check, drc, lvs and the router's ``routing`` among them::
+
+   FAIL  frozen       5 of 6 items passed, 156 s
+           fail placement: 1 changes: place11428 (was 203.472 172.8 R0, is 203.364 172.8 R0)
+   FAIL  slack        35 of 36 items passed, 196 s
+           fail setup/func/SS: -0.000628 ns (at least 0), u_control.u_rebuild/u_shadow2/u_mem/rd_out[40] to u_control.u_rebuild/shadow_good_reg/D; 1 of 14400 endpoints miss, by 0.000628 ns in all
+
+The slack miss traces to the Vt swaps. The path's buffer
+``u_control.u_rebuild/place13948`` drives 31.7 fF after the round, but in
+the extraction after the swaps its net had no wire at all. A count of the
+databases' nets without wires found 0 in the signed-off top, 181 after the
+swaps and 0 after the round: ``repair_timing -sequence vt_swap`` had taken
+the wires off every net on a cell it swapped (the top's own repair stage
+avoids it for that reason), so the +12.7 ps after the swaps lacked those
+nets' parasitics and the round's repair never saw the path. The stage now
+swaps by ``replace_cell`` and stops if a net loses its wire (711ae22). The
+placement miss is a resized cell that the legalizer moved; the stage now
+gives such a cell its master and place back (56c8e3d).
