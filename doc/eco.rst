@@ -336,6 +336,21 @@ clone then gave ``PASS: every scan flop shifted once, 4809 in 2 chains``,
 ``FOUR-STATE PASS`` (536 cycles, 0 unknown outputs) and ``count_banned
 fulmar_shard: 0 banned instances of 236614``.
 
+Both of those builds lost wires in their Vt step. ``repair_timing
+-sequence vt_swap`` takes the wires off every net on a cell that it swaps,
+so the extraction after the swaps lacked those nets, and the round routed
+them again (the 169 and 178 nets of ``frozen`` against the stage's own 4).
+The stage now swaps through ``replace_cell``, path by path from the
+endpoint, as the top's own repair stage does, and stops if any net has lost
+its wire. On the same database (trial shard-eco-f1) 114 swaps met every aim
+with no round, no new cell and no net routed again::
+
+   after the Vt swaps, extracted: setup 12.1 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 0 slew and 0 capacitance violations
+   SIGNOFF PASS fulmar_shard_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Sign-off read setup +12.1 ps at SS and hold +8.6 ps at FF, with 114 cells
+resized and nothing else changed.
+
 Top ECO
 =======
 

@@ -372,11 +372,13 @@ dict for {inst_name net_name} [over_limit] {
 
 # Setup by Vt alone: on each path under the aim at the slow corner, cells
 # take the next faster flavour of themselves, nearest the endpoint first,
-# while the endpoint gains and hold at the fast corner (scan_en free) stays
-# at or above its figure before. This goes through replace_cell, since
+# while the endpoint gains. Then, with scan_en free, any swapped cell on a
+# path whose hold at the fast corner fell below its figure before the swaps
+# goes back, the latest swap first. This goes through replace_cell, since
 # repair_timing -sequence vt_swap destroys the wires of every net on a cell
 # that it swaps (181 nets on clean-2's top, which then had no parasitics
-# until the round routed them).
+# until the round routed them). Hold is judged once per pass, not per swap,
+# since each change of case analysis times the whole top again.
 set wired_before [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
 unset_case_analysis [get_ports scan_en]
 set hold_floor [expr {min(0.0, [sta::worst_slack -min -scene fast])}]
@@ -392,6 +394,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5
   }
   lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
 }
+set setup_swaps {}
 foreach {endpoint_name cell_names} $setup_paths {
   set endpoint [get_pins -quiet $endpoint_name]
   if {![llength $endpoint]} {
@@ -404,18 +407,43 @@ foreach {endpoint_name cell_names} $setup_paths {
     foreach flavour [faster_flavours $master] {
       set setup_before [get_property $endpoint slack_max]
       replace_cell $inst [lindex [get_lib_cells $flavour] 0]
-      unset_case_analysis [get_ports scan_en]
-      set hold_now [sta::worst_slack -min -scene fast]
-      set_case_analysis 0 [get_ports scan_en]
-      if {$hold_now < $hold_floor || [get_property $endpoint slack_max] <= $setup_before} {
+      if {[get_property $endpoint slack_max] <= $setup_before} {
         replace_cell $inst [lindex [get_lib_cells $master] 0]
         break
       }
+      lappend setup_swaps $name $master
       set master $flavour
       if {[get_property $endpoint slack_max] >= $setup_margin} break
     }
   }
 }
+unset_case_analysis [get_ports scan_en]
+while {[sta::worst_slack -min -scene fast] < $hold_floor && [llength $setup_swaps]} {
+  set on_paths {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        dict set on_paths [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set remaining {}
+  set reverted 0
+  for {set i [expr {[llength $setup_swaps] - 2}]} {$i >= 0} {incr i -2} {
+    lassign [lrange $setup_swaps $i [expr {$i + 1}]] name master
+    if {[dict exists $on_paths $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+      dict unset on_paths $name
+      incr reverted
+    } else {
+      set remaining [linsert $remaining 0 $name $master]
+    }
+  }
+  if {$reverted == 0} break
+  set setup_swaps $remaining
+}
+set_case_analysis 0 [get_ports scan_en]
 restrict
 set wired_after [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
 if {$wired_after != $wired_before} {

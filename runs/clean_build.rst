@@ -465,3 +465,27 @@ the content stamps of those stages showed when make passed them at
 940bf0e. The make then went on to the kit-update ECO build
 (``signoff-eco``), which had not ended when this record was written; the
 top's ECO has not been built on clean-2.
+
+Release run, first start (release-1a)
+=====================================
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 2acf7f3 beside
+the locked limits, with an empty ``build/``, from 17:24 on 2026-12-25. The
+clone was pulled to ec8262a at 18:26, while the partition's repair stage
+ran; that commit changed only the kit-update ECO script, the hand-off
+scripts and documents, none of them an input of a stage that had run. The
+partition came out byte for byte as in route-6, clean-1 and clean-2
+(``final.odb`` MD5 ``1a427c37...``, the views' Liberty files too), and its
+release sign-off compared the locked limits and the record::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fulmar_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's kit-update ECO, beside the top's build, gave clean-2's ECO
+database byte for byte (MD5 ``a5b5a8ed...``). The top reached global route
+at +37.3 ps (clean-2's figure). The run was stopped at 19:51, 35 minutes
+into the top's detailed route, since that router and a top ECO trial could
+not share the memory and the trials had to settle the ECO script first.
+The release is therefore still to be built, at the commit that carries the
+settled ECO script.

@@ -213,3 +213,26 @@ nets' parasitics and the round's repair never saw the path. The stage now
 swaps by ``replace_cell`` and stops if a net loses its wire (711ae22). The
 placement miss is a resized cell that the legalizer moved; the stage now
 gives such a cell its master and place back (56c8e3d).
+
+shard-eco-f1
+============
+
+The partition's stage at commit 711ae22 (Vt swaps by
+``replace_cell``), by hand at 3 threads on clean-2's partition database,
+written to a scratch folder (21:04 to 21:22)::
+
+   Vt swaps on the routed wires: 114 instances, 26 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 12.1 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 114 cells resized, 0 added, 0 removed, 0 moved; 0 nets routed again in 0 rounds; 0 banned instances
+
+Every wire stayed, and the swaps alone met every aim, so no round ran. The
+ECO of clean-2's clone (12 ps aim, ``repair_timing -sequence vt_swap``) had
+swapped 36 cells, lost the wires of their nets and routed 178 nets again
+for +8.4 ps. Sign-off, by hand with ``-D build`` on a folder of links to the
+trial and to clean-2's partition::
+
+   SIGNOFF PASS fulmar_shard_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with setup +12.1 ps at SS, hold +8.6 ps at FF, and ``frozen``: 114 cells
+resized, 0 added, 0 removed, 0 moved, 0 nets routed again. The check
+``record`` passed against clean-2's ECO figures.

@@ -379,3 +379,46 @@ produce the figure.
      - -
      - -
      - clean_build.rst
+   * - top-eco-c2a, c2b
+     - fulmar_em
+     - scratch: the top's kit-update ECO on clean-2's top, held router; c2a stopped at 5 router violations in its seventh iteration, c2b ended by the kernel for memory at 10
+     - +12.7 (after the Vt swaps, estimate: 181 nets without wires)
+     - 0
+     - +2.5 (FF)
+     - -
+     - 5 and 10 router violations, not ended
+     - -
+     - eco.rst
+
+   * - top-eco-c2c
+     - fulmar_em
+     - scratch: the same with held nets left to the router beside every cell on a net routed again; routed clean, signed off by hand: FAIL on slack and frozen placement
+     - -0.6 (raised capacitance)
+     - -0.6
+     - +9.3 (FF)
+     - -
+     - 0 router violations; drc and lvs pass
+     - -
+     - eco.rst
+
+   * - shard-eco-f1
+     - fulmar_shard
+     - scratch: the partition's kit-update ECO with Vt swaps by replace_cell, on clean-2's partition; SIGNOFF PASS (29 passed)
+     - +12.1 (raised capacitance)
+     - 0
+     - +8.6 (FF)
+     - -
+     - 0; no net routed again
+     - -
+     - eco.rst
+
+   * - release-1a
+     - both
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 2acf7f3 (pulled to ec8262a before the partition's ECO): partition byte for byte route-6 with SIGNOFF PASS (29 passed, lock and record compared), partition ECO byte for byte clean-2's, top +37.3 ps at global route; stopped in the top's detailed route to free memory for the top ECO trials
+     - +9.3 (partition); +37.3 (top, global route)
+     - 0
+     - +8.4 (partition, FF)
+     - 0 (top)
+     - -
+     - -
+     - clean_build.rst
