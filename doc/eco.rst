@@ -445,15 +445,47 @@ had been given ``FIXED``, which the first never did. The cause is not yet
 known, and the database of such a round is now written before the stage
 stops (``eco_roundN_held_changed.odb``).
 
+Trials on clean-2's top
+-----------------------
+
+The stage ran on clean-2's signed-off top with the partition's ECO views of
+the same clone (the 12 ps aim), at 12 threads with the router held. The
+scan input path that had stopped top-eco-t5 is gone, since each chain now
+starts at the register nearest its port. Three faults of the stage came to
+light and are fixed:
+
+- The held router kept 5 violations (c2a, stopped in its seventh
+  iteration) and then 10 (c2b, ended by the kernel for memory). A held net
+  is now left to the router when its M1 to M3 wires pass within ten sites
+  and one row of a changed cell or of any standard cell that a net routed
+  again reaches. With that, c2c left 2,668 nets to the router and routed
+  clean in eight iterations, every held wire kept.
+- ``repair_timing -sequence vt_swap`` took the wires off the nets of every
+  cell it swapped, 181 nets on the top, so the figures after the swaps
+  (+12.7 ps) lacked their parasitics. c2c's sign-off then failed setup by
+  0.6 ps on a shadow SRAM's read path whose buffer drives 31.7 fF once
+  routed. The swaps now go through ``replace_cell``; the stage stops if any
+  net loses its wire, and it judges hold once a pass, since a change of
+  case analysis times the whole top again.
+- c2c's sign-off also failed ``frozen`` placement: a BUFx2 sized to BUFx4
+  in the round had moved by two sites. A resized cell that the legalizer
+  moves now gets back its master and place, and the new cells are
+  legalized around it.
+
+Every other check of c2c's sign-off passed, drc, lvs and routing among
+them. With the fixes, the swaps alone on the top read setup +6.5 ps after
+extraction with every wire in place (trial top-eco-f4, 119 swaps), and the
+round that follows left 3,989 nets to the router. The run record
+"ECO runs" has each trial's lines.
+
 Not yet checked
 ---------------
 
-- The top's ECO stage has not run to its end: no top ECO database, no
-  sign-off of ``signoff/fulmar_em_eco.toml`` and no flat timing on an ECO
-  build. Its held router ended its first round with 0 violations and every
-  held wire kept (top-eco-t5), but only on top-route-6, which is not signed
-  off, and the stage's one-round limit has not run.
-- ``make signoff-eco`` and the ECO build's own-check targets have not run.
-- The partition's ECO ran by ``make`` once, in clean-1's clone (run
-  shard-eco-2, the same database as shard-eco-1 byte for byte, SIGNOFF
-  PASS); its stage keeps the stock router.
+- No top ECO database has yet passed ``signoff/fulmar_em_eco.toml``. The
+  fixed stage's trial top-eco-f4 had not ended when this record was
+  written.
+- ``make signoff-eco`` has not run at the current commit, nor the ECO
+  build's flat timing; the hand-off of the ECO build has been written for
+  the partition only (clean-2's clone, 12 ps aim, ``check_handoff: PASS``).
+- The partition's ECO with the fixed Vt swaps (shard-eco-f1, f2: the same
+  database) was signed off by hand from a scratch folder, not by ``make``.

@@ -45,6 +45,10 @@ and clean-1.
   (`make signoff-eco-fulmar_shard`, run by hand in the same clone):
   `SIGNOFF PASS fulmar_shard_eco: 28 passed`, setup +8.4 ps and hold
   +8.1 ps on the updated kit (+1.5 ps setup before the aim was raised).
+  Its Vt step had taken the wires off 178 nets, which the round routed
+  again; with that fixed (commit 50ced4c and its parents), the same
+  database signs off at setup +12.1 ps by Vt swaps alone (trial
+  shard-eco-f1).
 - The project's own checks on clean-2's final databases, by the same
   `make signoff`: floorplan check and SLVT share of both levels, scan shift
   simulation (`PASS: every scan flop shifted once, 24656 in 9 chains` at the
@@ -80,23 +84,33 @@ Closed:
 - the late kit update as a script (`make kit-update`), the count of banned
   instances, and the partition's kit-update ECO (`eco/kit_eco.tcl`);
 - hand-off views by make (`make handoff`, `doc/integration.rst`): clean-2's
-  views of both levels pass their self-check.
+  views of both levels pass their self-check, and the top model's clock
+  tree paths now include the partitions' own clock latency (the check
+  fails on the earlier model, whose maximum lay below its minimum).
 
 Open:
-- the top's kit-update ECO on a signed-off top (`make kit-eco-fulmar_em`,
-  `signoff/fulmar_em_eco.toml`): not yet run on clean-2's top; its last
-  trial (top-eco-t5, on top-route-6) routed its round with 0 violations and
-  every held wire kept, but ended at setup -30.8 ps on a scan input path
-  that the chain heads have since shortened (`doc/eco.rst`, "Top ECO");
-- the hand-off views of the ECO build, and release 1.0 (`signoff run
-  --release` on all four configurations from one clean `make signoff`);
+- the top's kit-update ECO: on clean-2's top its held router now routes
+  clean with every held wire kept, and sign-off of that result (trial
+  top-eco-c2c) passed every check but two, setup at SS by 0.6 ps and
+  `frozen` placement (one resized buffer moved two sites). Both causes are
+  fixed in `eco/kit_eco.tcl` (Vt swaps that keep every wire, resized cells
+  held in place); the fixed stage's top trial had not ended at this
+  commit (`doc/eco.rst`, "Trials on clean-2's top");
+- the partition's kit-update ECO with the fixed Vt swaps (shard-eco-f1):
+  `SIGNOFF PASS fulmar_shard_eco: 29 passed`, setup +12.1 ps, hold +8.6 ps,
+  114 cells swapped and nothing else changed, signed off by hand from a
+  scratch folder, not yet by `make`;
+- the hand-off views of the ECO build (the partition's are written and
+  pass `check_handoff`), and release 1.0 (`make signoff
+  SIGNOFF_ARGS=--release` in a fresh clone): its first start (release-1a)
+  signed off the partition with the locked limits and the record compared
+  and was stopped in the top's detailed route, to free memory for the
+  ECO trials;
 - the repair round's slew repair aims at the libraries' 320 ps for every
   net, not at a partition pin's 150 ps (the placement stage's pin buffers
   meet that limit, and clean-2's repair needed no round);
 - the top's detailed routing did not repeat at the same input and thread
-  count in clean-1, so a rebuild may route differently;
-- the scan shift simulation and the gate-level four-state run on the
-  partition's ECO database with the 12 ps aim.
+  count in clean-1, so a rebuild may route differently.
 
 ## Targets and results
 
@@ -127,7 +141,7 @@ cell names another run.
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
 | Four-state reset, gate level | no control output unknown | pass (clean-2) | pass (clean-2), 0 unknown control outputs | tb/four_state/run_gates.sh |
 | Flat timing across the hierarchy | slack at least 0 | | passes on clean-2 at SS, TT and FF in both modes: setup +12.0 ps into the partitions, +13.0 ps on the top's own paths, hold +6.3 ps (FF); flat and the top's own sign-off within 2 ps | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (clean-2's clone, setup aim 12 ps): setup +8.4 ps, hold +8.1 ps, 0 banned, 36 cells resized, 2 added | not yet run on clean-2's top; on top-route-6 (trial top-eco-t5) setup -30.8 ps after one round | sign-off with the updated kit |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (trial shard-eco-f1): setup +12.1 ps, hold +8.6 ps, 0 banned, 114 cells swapped to faster Vt flavours, nothing else changed | not yet met: trial top-eco-c2c failed sign-off on setup (-0.6 ps at SS) and `frozen` placement (one cell moved), every other check passed; the fixed stage's trial is open | sign-off with the updated kit |
 
 ## Building and testing
 
