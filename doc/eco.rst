@@ -473,17 +473,32 @@ light and are fixed:
   legalized around it.
 
 Every other check of c2c's sign-off passed, drc, lvs and routing among
-them. With the fixes, the swaps alone on the top read setup +6.5 ps after
-extraction with every wire in place (trial top-eco-f4, 119 swaps), and the
-round that follows left 3,989 nets to the router. The run record
-"ECO runs" has each trial's lines.
+them. With the fixes, the swaps alone read setup +6.5 ps after extraction
+with every wire in place (trial top-eco-f4, 119 swaps). Its round left
+3,989 nets to the router, which routed clean in seven iterations with every
+held wire kept::
+
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 1 slew and 0 capacitance violations
+   against the signed-off database: 126 cells resized, 127 added, 0 removed, 0 moved; 315 nets routed again in 1 rounds; 0 banned instances
+
+Its sign-off (by hand with ``-D build`` on a folder of links, with the
+partition's ECO views of clean-2's clone) passed ``frozen`` (6 of 6),
+``slack`` (36 of 36), lvs, routing, ir and every other finished check, and
+failed one::
+
+   FAIL  electrical   11 of 13 items passed, 192 s
+           fail slew/func/SS: 1 pins over; worst place11427/A 0.3254 ns (at most 0.32)
+
+The pin's driver, ``place11428``, is the buffer that the round sized up for
+that net; the legalizer moved it, so the stage gave it back its start master
+and place, and the net its slew. Such a net needs a buffer instead, which
+the stage does not yet add. drc had not ended when this record was written.
 
 Not yet checked
 ---------------
 
-- No top ECO database has yet passed ``signoff/fulmar_em_eco.toml``. The
-  fixed stage's trial top-eco-f4 had not ended when this record was
-  written.
+- No top ECO database has yet passed ``signoff/fulmar_em_eco.toml``:
+  top-eco-f4 misses slew on one pin (``signoff/pending``).
 - ``make signoff-eco`` has not run at the current commit, nor the ECO
   build's flat timing; the hand-off of the ECO build has been written for
   the partition only (clean-2's clone, 12 ps aim, ``check_handoff: PASS``).

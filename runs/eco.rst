@@ -236,3 +236,37 @@ trial and to clean-2's partition::
 with setup +12.1 ps at SS, hold +8.6 ps at FF, and ``frozen``: 114 cells
 resized, 0 added, 0 removed, 0 moved, 0 nets routed again. The check
 ``record`` passed against clean-2's ECO figures.
+
+top-eco-f3 and f4
+=================
+
+The top's stage with the fixed Vt swaps, by hand in clean-2's clone on
+clean-2's top and the partition's ECO views of the same clone (12 ps aim).
+f3 (2c33c31) judged hold after every swap and was still swapping after 13
+minutes, each change of case analysis timing the whole top again; it was
+stopped. f4 (50ced4c) judges hold once a pass::
+
+   Vt swaps on the routed wires: 119 instances, 15 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
+   round 1: 1 resized cells moved by the legalizer, given back their master and place
+   round 1: 134 instances new, resized or moved, 32815 held in place; 286 nets routed again
+   round 1: 29878 nets held in place, 3989 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
+
+With every wire in place, the swaps' +6.5 ps is the true figure, where c2c
+read +12.7 ps without 181 nets. The partition's stage at the same commit
+(shard-eco-f2) gave shard-eco-f1's database byte for byte (MD5
+``d378bcfa...``).
+
+The round of f4 (21:48 to 22:35) routed clean, its violations going 699,
+121, 125, 10, 1, 1 and 0::
+
+   round 1, detailed route: 0 violations; 29878 held wires kept exactly
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 1 slew and 0 capacitance violations
+   against the signed-off database: 126 cells resized, 127 added, 0 removed, 0 moved; 315 nets routed again in 1 rounds; 0 banned instances
+
+The slew miss is one pin, ``place11427/A`` at 325.4 ps against 320 ps at
+SS. Its driver ``place11428`` is the buffer that the round sized up for that
+very net and that the legalizer then moved, so the stage gave it back its
+start master and place, and the net's slew with it. A resized cell that
+cannot stay in place needs the round's other remedy, a buffer on its net.

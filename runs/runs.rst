@@ -422,3 +422,13 @@ produce the figure.
      - -
      - -
      - clean_build.rst
+   * - top-eco-f4
+     - fulmar_em
+     - scratch: the top's kit-update ECO at 50ced4c (Vt swaps by replace_cell, resized cells kept in place) on clean-2's top; signed off by hand: FAIL on slew at one pin, every other finished check passed
+     - +9.3 (raised capacitance)
+     - 0
+     - +9.3 (FF)
+     - -
+     - 0 router violations; lvs and routing pass
+     - -
+     - eco.rst

@@ -70,7 +70,7 @@ Closed:
 - the top from synthesis to GDS and its full sign-off, in the same clean
   build as the partition's: SIGNOFF PASS at both levels from one `make
   signoff` (clean-2), the outline goals included;
-- flat timing across the hierarchy on clean-2's final databases (`runs/flat_timing.rst`, "Seventh run"), so `signoff/pending` is empty;
+- flat timing across the hierarchy on clean-2's final databases (`runs/flat_timing.rst`, "Seventh run"), so `signoff/pending` held no row then;
 - the top's clock tree: the partitions on a buffered trunk up the central
   column, the top's own tree hung on it where its registers meet the far
   copies, and each scan chain started at the register nearest its port
@@ -89,13 +89,14 @@ Closed:
   fails on the earlier model, whose maximum lay below its minimum).
 
 Open:
-- the top's kit-update ECO: on clean-2's top its held router now routes
-  clean with every held wire kept, and sign-off of that result (trial
-  top-eco-c2c) passed every check but two, setup at SS by 0.6 ps and
-  `frozen` placement (one resized buffer moved two sites). Both causes are
-  fixed in `eco/kit_eco.tcl` (Vt swaps that keep every wire, resized cells
-  held in place); the fixed stage's top trial had not ended at this
-  commit (`doc/eco.rst`, "Trials on clean-2's top");
+- the top's kit-update ECO: with the fixed stage (trial top-eco-f4, by
+  hand on clean-2's top) the held router routed clean with every held wire
+  kept, and sign-off gave setup +9.3 ps, `frozen` 6 of 6 and every other
+  finished check passing but one: slew on one pin, `place11427/A`, at
+  325.4 ps against 320 ps (`signoff/pending`). Its driver was sized up by
+  the round, moved by the legalizer and given back its place and master.
+  The trial's drc had not ended when this commit was made
+  (`doc/eco.rst`, "Trials on clean-2's top");
 - the partition's kit-update ECO with the fixed Vt swaps (shard-eco-f1):
   `SIGNOFF PASS fulmar_shard_eco: 29 passed`, setup +12.1 ps, hold +8.6 ps,
   114 cells swapped and nothing else changed, signed off by hand from a
@@ -141,7 +142,7 @@ cell names another run.
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | sign-off mutants |
 | Four-state reset, gate level | no control output unknown | pass (clean-2) | pass (clean-2), 0 unknown control outputs | tb/four_state/run_gates.sh |
 | Flat timing across the hierarchy | slack at least 0 | | passes on clean-2 at SS, TT and FF in both modes: setup +12.0 ps into the partitions, +13.0 ps on the top's own paths, hold +6.3 ps (FF); flat and the top's own sign-off within 2 ps | scripts/flat_timing.sh |
-| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (trial shard-eco-f1): setup +12.1 ps, hold +8.6 ps, 0 banned, 114 cells swapped to faster Vt flavours, nothing else changed | not yet met: trial top-eco-c2c failed sign-off on setup (-0.6 ps at SS) and `frozen` placement (one cell moved), every other check passed; the fixed stage's trial is open | sign-off with the updated kit |
+| Late kit update by ECO | every target on the new kit | SIGNOFF PASS (trial shard-eco-f1): setup +12.1 ps, hold +8.6 ps, 0 banned, 114 cells swapped to faster Vt flavours, nothing else changed | not yet met: trial top-eco-f4 signs off setup +9.3 ps, hold and `frozen` but misses slew on one pin (325.4 ps against 320 ps); 0 banned, 126 cells resized, 127 added, 0 moved | sign-off with the updated kit |
 
 ## Building and testing
 
