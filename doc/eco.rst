@@ -492,7 +492,11 @@ failed one::
 The pin's driver, ``place11428``, is the buffer that the round sized up for
 that net; the legalizer moved it, so the stage gave it back its start master
 and place, and the net its slew. Such a net needs a buffer instead, which
-the stage does not yet add. drc had not ended when this record was written.
+the stage does not yet add. drc passed too (24 minutes). ``levels`` failed
+because the folder of links held no sign-off run of the partition beside
+it (``no run of its own has judged this GDS``), which make's build folder
+does. The run wrote the top ECO's first figures to ``runs/signoff.csv``,
+so that later runs are compared with them.
 
 Not yet checked
 ---------------

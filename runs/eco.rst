@@ -270,3 +270,18 @@ SS. Its driver ``place11428`` is the buffer that the round sized up for that
 very net and that the legalizer then moved, so the stage gave it back its
 start master and place, and the net's slew with it. A resized cell that
 cannot stay in place needs the round's other remedy, a buffer on its net.
+
+f4's sign-off (``signoff run signoff/fulmar_em_eco.toml -j 10 --record -D
+build=FOLDER``, 22:35 to 23:00)::
+
+   PASS  frozen       6 of 6 items passed, 148 s
+   FAIL  electrical   11 of 13 items passed, 192 s
+   PASS  slack        36 of 36 items passed, 193 s
+   PASS  drc          3 of 3 items passed, 1450 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fulmar_shard: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL fulmar_em_eco (not signed off): 27 passed; failed: electrical, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup +9.3 ps, hold +10.0 ps, 5,036.4 um2 of cells, 679,440 um of wire.
+``levels`` failed because the folder of links held no partition run. The
+run's 18 figures are the first of ``fulmar_em_eco`` in ``runs/signoff.csv``.

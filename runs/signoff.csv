@@ -17,6 +17,24 @@ fulmar_em,setup_slack_ns,0.012958
 fulmar_em,synth_cells,23823
 fulmar_em,timed_endpoints,34644
 fulmar_em,wire_length_um,679305
+fulmar_em_eco,bench_insert_commit_cycles,269
+fulmar_em_eco,bench_lookup_latency_cycles,12
+fulmar_em_eco,bench_lookups_per_cycle,3.999
+fulmar_em_eco,bench_traffic_end_ns,128689
+fulmar_em_eco,bench_traffic_start_ns,125860
+fulmar_em_eco,cell_area_um2,5036.38
+fulmar_em_eco,core_area_um2,104204
+fulmar_em_eco,die_area_um2,104212
+fulmar_em_eco,excepted_endpoints,16868
+fulmar_em_eco,exceptions,19
+fulmar_em_eco,hold_slack_ns,0.01002
+fulmar_em_eco,max_delays_ns,18.943
+fulmar_em_eco,period_ns,0.943
+fulmar_em_eco,power_mw,33.9627
+fulmar_em_eco,setup_slack_ns,0.009282
+fulmar_em_eco,synth_cells,23823
+fulmar_em_eco,timed_endpoints,34644
+fulmar_em_eco,wire_length_um,679436
 fulmar_shard,bench_insert_commit_cycles,269
 fulmar_shard,bench_lookup_latency_cycles,12
 fulmar_shard,bench_lookups_per_cycle,3.999

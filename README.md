@@ -92,11 +92,11 @@ Open:
 - the top's kit-update ECO: with the fixed stage (trial top-eco-f4, by
   hand on clean-2's top) the held router routed clean with every held wire
   kept, and sign-off gave setup +9.3 ps, `frozen` 6 of 6 and every other
-  finished check passing but one: slew on one pin, `place11427/A`, at
+  check passing but two: slew on one pin, `place11427/A`, at
   325.4 ps against 320 ps (`signoff/pending`). Its driver was sized up by
   the round, moved by the legalizer and given back its place and master.
-  The trial's drc had not ended when this commit was made
-  (`doc/eco.rst`, "Trials on clean-2's top");
+  drc passed; `levels` failed only because the trial's folder held no
+  partition run beside it (`doc/eco.rst`, "Trials on clean-2's top");
 - the partition's kit-update ECO with the fixed Vt swaps (shard-eco-f1):
   `SIGNOFF PASS fulmar_shard_eco: 29 passed`, setup +12.1 ps, hold +8.6 ps,
   114 cells swapped and nothing else changed, signed off by hand from a
