@@ -329,6 +329,24 @@ proc faster_flavours {master} {
   }
   return $flavours
 }
+proc slew_buffer {inst net buffer_name net_name} {
+  # A BUFx12f beside the driver takes the net's wire, and the driver drives
+  # the buffer alone. The resizer's insert_buffer crashes on this flat
+  # netlist, so the buffer goes in by the database, which the timer follows.
+  set block [ord::get_db_block]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [lindex [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
+  set wire [odb::dbNet_create $block $net_name]
+  $driver disconnect
+  $driver connect $wire
+  [$buffer findITerm A] connect $wire
+  [$buffer findITerm Y] connect $db_net
+  set box [$db_inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
 proc placement_snapshot {} {
   set snapshot {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -522,6 +540,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set drivers [over_limit]
   set resized 0
   set buffered 0
+  set sized_for_slew {}
   dict for {inst_name net_name} $drivers {
     set inst [get_cells $inst_name]
     set net [get_nets $net_name]
@@ -536,25 +555,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     if {$fixed} {
+      dict set sized_for_slew [[sta::sta_to_db_inst $inst] getName] [list $inst $net]
       incr resized
       continue
     }
 
-    # The resizer's insert_buffer crashes on this flat netlist, so the
-    # buffer goes in by the database, which the timer follows.
     replace_cell $inst [lindex [get_lib_cells $master] 0]
-    set db_inst [sta::sta_to_db_inst $inst]
-    set db_net [sta::sta_to_db_net $net]
-    set driver [lindex [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_buffer_${round}_$buffered]
-    set wire [odb::dbNet_create $block eco_net_${round}_$buffered]
-    $driver disconnect
-    $driver connect $wire
-    [$buffer findITerm A] connect $wire
-    [$buffer findITerm Y] connect $db_net
-    set box [$db_inst getBBox]
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    slew_buffer $inst $net eco_buffer_${round}_$buffered eco_net_${round}_$buffered
     incr buffered
   }
   set line "round $round: [dict size $drivers] drivers of nets over a limit, $resized sized up, $buffered given a buffer"
@@ -604,6 +611,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setOrient $orient
     lappend restored $inst
   }
+  # A driver sized up for slew and then given back its start master leaves
+  # its net over the limit again, as on trial top-eco-f4, where place11427/A
+  # then read 325.4 ps against 320 ps at sign-off: that net gets a buffer.
+  set rebuffered 0
+  foreach inst $restored {
+    set name [$inst getName]
+    if {![dict exists $sized_for_slew $name]} continue
+    lassign [dict get $sized_for_slew $name] sta_inst net
+    if {[net_ok $net $eco_margin]} continue
+    slew_buffer $sta_inst $net eco_buffer_${round}_r$rebuffered eco_net_${round}_r$rebuffered
+    incr rebuffered
+  }
   if {[llength $restored]} {
     set held_cells {}
     foreach inst [$block getInsts] {
@@ -616,7 +635,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach inst $held_cells {
       $inst setPlacementStatus PLACED
     }
-    set line "round $round: [llength $restored] resized cells moved by the legalizer, given back their master and place"
+    set line "round $round: [llength $restored] resized cells moved by the legalizer, given back their master and place; $rebuffered of their nets given a buffer"
     puts $line
     lappend summary $line
   }
