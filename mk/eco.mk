@@ -137,7 +137,12 @@ signoff-eco:
 
 eco-checks:
 	$(MAKE) --no-print-directory -k -j2 banned-eco-fulmar_shard banned-eco-fulmar_em flat-timing-eco \
-	  scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em
+	  scan-sim-eco-fulmar_shard scan-sim-eco-fulmar_em four-state-gates-eco-fulmar_shard four-state-gates-eco-fulmar_em \
+	  vt-share-eco-fulmar_shard vt-share-eco-fulmar_em
+
+# SLVT share of each level's ECO database (the Vt swaps may take SLVT)
+vt-share-eco-%: $(BUILD)/eco/%/final.odb
+	$(OPENROAD) -db $< scripts/vt_share.tcl
 
 # The project's own checks on the ECO build: scan shift simulation (the
 # chains keep the order that each level's stitch stage reported) and the

@@ -285,3 +285,26 @@ build=FOLDER``, 22:35 to 23:00)::
 Setup +9.3 ps, hold +10.0 ps, 5,036.4 um2 of cells, 679,440 um of wire.
 ``levels`` failed because the folder of links held no partition run. The
 run's 18 figures are the first of ``fulmar_em_eco`` in ``runs/signoff.csv``.
+
+top-eco-h1
+==========
+
+The top's stage at 014edc1 (a driver sized up for slew, moved by the
+legalizer and given back its start master, now gets a BUFx12f on its net
+when the net is still over its limit less the margin), by hand at 4 threads
+on clean-2's top with the partition's ECO views of release-1b's clone
+(shard-eco-f1's database byte for byte), 2026-12-25, 23:25 to 23:30. A
+scratch harness, not committed, replaced ``detailed_route`` by a report of
+slew and capacitance violators on the global-route estimate and a stop, so
+the trial judges the new step before routing (peak 3.7 GB)::
+
+   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
+   round 1: 1 resized cells moved by the legalizer, given back their master and place; 1 of their nets given a buffer
+   round 1: 135 instances new, resized or moved, 32815 held in place; 288 nets routed again
+   round 1: 29840 nets held in place, 4027 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
+
+The estimate after the incremental global route showed no slew or
+capacitance violator, with many EST-0026 warnings (pins whose routes the
+estimate lacks). The same steps as f4 up to the round, and the new buffer
+``eco_buffer_1_r0``: the routed result is judged by release-1b's ECO build.

@@ -163,7 +163,7 @@ simulation of each level, the four-state reset simulation on the RTL and on
 both final netlists, and flat timing. It then builds the kit-update ECO of
 both levels and signs it off with the updated kit (`make signoff-eco`:
 banned-instance counts, flat timing, scan shift and gate-level four-state
-runs on the ECO build too), and writes the hand-off views of both builds. Each stage is saved under `build/LEVEL/` and redone only when the
+runs and the SLVT share on the ECO build too), and writes the hand-off views of both builds. Each stage is saved under `build/LEVEL/` and redone only when the
 content of its inputs changes: its script and the files it sources, the
 functional constraints, its thread count and the previous stage's database
 itself (at the top, also the partition's views). The reports that a stage
