@@ -30,7 +30,7 @@ fulmar_em_eco,exceptions,19
 fulmar_em_eco,hold_slack_ns,0.01002
 fulmar_em_eco,max_delays_ns,18.943
 fulmar_em_eco,period_ns,0.943
-fulmar_em_eco,power_mw,33.9627
+fulmar_em_eco,power_mw,166.908
 fulmar_em_eco,setup_slack_ns,0.009282
 fulmar_em_eco,synth_cells,23823
 fulmar_em_eco,timed_endpoints,34644
