@@ -83,6 +83,34 @@ if {![grt::have_routes]} {
   error "eco: no global routes in $::env(FLOW_INPUT)"
 }
 
+# Paths into a partition end at its timing model, whose setup arcs are
+# scalar and carry no OCV derate on the partition's own capture clock and
+# data path; flat timing derates both. On release-1b's top ECO one such path
+# read +12.9 ps by the model and -2.0 ps flat, with about 220 ps of capture
+# clock and 150 ps of data inside the partition (5% of each: 18.5 ps, less
+# the model's pessimism at its 150 ps input slew). At the top, the
+# partitions' clock pins take partition_setup_gap more setup uncertainty
+# than the clock, so that the Vt swaps and the round aim past the gap on
+# these paths. A pin's uncertainty replaces the clock's, and the stage's
+# setup figures include it.
+set partition_setup_gap 20
+if {$views ne ""} {
+  set sdc_file constraints/$::env(FLOW_LEVEL).func.sdc
+  set file [open $sdc_file]
+  set sdc_text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks \{core_clk cfg_clk\}\]$} $sdc_text -> clock_setup_uncertainty]} {
+    error "eco: no core_clk setup uncertainty in $sdc_file"
+  }
+  set partition_clock_pins [get_pins u_shard*/core_clk]
+  if {[llength $partition_clock_pins] != 4} {
+    error "eco: [llength $partition_clock_pins] partition clock pins, not 4"
+  }
+  set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $partition_setup_gap}] $partition_clock_pins
+  set gap_line "setup figures count $partition_setup_gap ps more uncertainty at the partitions' clock pins ([expr {$clock_setup_uncertainty + $partition_setup_gap}] ps)"
+  puts $gap_line
+}
+
 # dont_use: the flow's own list and the update's banned masters
 # The Liberty copies mark the banned masters dont_use, but the set is
 # applied again after every unset_dont_use, so no repair can pick one.
@@ -184,6 +212,9 @@ set banned_after [banned_instances]
 set line "banned instances: [llength $banned_before] before the swap, [llength $banned_after] after, of [llength $banned] banned masters"
 puts $line
 set summary [list $line]
+if {[info exists gap_line]} {
+  lappend summary $gap_line
+}
 dict for {swap count} $swaps {
   puts "  $count x $swap"
   lappend summary "  $count x $swap"
