@@ -8,6 +8,154 @@ clock gates. Wire capacitance on M1 to M7 rises by 12%, while M8, M9 and the
 vias stay as they were. The ECO runs on the signed-off databases of both
 levels with the updated kit.
 
+The ECO build of release run release-1b
+=======================================
+
+The release run release-1b (``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone; run record "Clean builds: make signoff from a fresh clone",
+section "Release run (release-1b)") built the ECO of both levels from their
+signed-off databases (partition ``final.odb`` MD5 ``1a427c37...``, top
+``963a0bd6...``, both byte for byte those of the clean build clean-2) and
+signed both off on the updated kit. Figures before the ECO are the signed-off
+databases on the raised capacitance, as the stage extracts them; figures
+after are the ECO databases. Slew and capacitance violations count pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, signed off
+     - Partition, ECO
+     - Top, signed off
+     - Top, ECO
+   * - banned instances (``eco/count_banned.tcl``)
+     - 0 of 236,616
+     - 0 of 236,616
+     - 0 of 666,682
+     - 0 of 666,492
+   * - setup at SS, TNS (stage's extraction)
+     - -33.8 ps, -184.6 ps
+     - +12.1 ps, 0
+     - -36.0 ps, -714.6 ps
+     - +9.3 ps, 0
+   * - setup at FF
+     - +212.9 ps
+     - +212.9 ps
+     - +179.0 ps
+     - +185.2 ps
+   * - hold at SS, FF (``scan_en`` free)
+     - +28.6 ps, +9.8 ps
+     - +28.6 ps, +9.8 ps
+     - +26.6 ps, +1.9 ps
+     - +26.6 ps, +9.3 ps
+   * - slew, capacitance violations
+     - 82, 0
+     - 0, 0
+     - 26, 0
+     - 0, 0
+   * - cells resized, added, removed, moved (sign-off ``frozen``)
+     -
+     - 114, 0, 0, 0
+     -
+     - 126, 128, 0, 0
+   * - nets routed again (sign-off ``frozen``)
+     -
+     - 0
+     -
+     - 361
+   * - sign-off on the updated kit: setup at SS, hold at FF
+     -
+     - +12.1 ps, +8.6 ps
+     -
+     - +9.3 ps, +10.0 ps
+   * - wire capacitance at SS (sign-off), against the signed-off run
+     - 53.91 pF
+     - 60.38 pF (+12.0%)
+     - 127.05 pF
+     - 142.32 pF (+12.0%)
+
+The partition's stage, 3 minutes at 3 threads (byte for byte trial
+shard-eco-f1's database, MD5 ``d378bcfa...``)::
+
+   banned instances: 0 before the swap, 0 after, of 100 banned masters
+   signed off, raised capacitance: setup -33.8 ps (TNS -184.6) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 82 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 114 instances, 26 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 12.1 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 114 cells resized, 0 added, 0 removed, 0 moved; 0 nets routed again in 0 rounds; 0 banned instances
+
+The top's stage, 53 minutes at 12 threads (peak 25.2 GB in the detailed
+route), on the partition's ECO views::
+
+   banned instances: 0 before the swap, 0 after, of 100 banned masters
+   signed off, raised capacitance: setup -36.0 ps (TNS -714.6) at SS, 179.0 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 26 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 119 instances, 15 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
+   round 1: 1 resized cells moved by the legalizer, given back their master and place; 1 of their nets given a buffer
+   round 1: 135 instances new, resized or moved, 32815 held in place; 288 nets routed again
+   round 1: 29840 nets held in place, 4027 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
+   round 1, detailed route: 0 violations; 29840 held wires kept exactly
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 126 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+The stage counts 317 nets routed again, the nets whose wires it destroyed.
+Sign-off's ``frozen`` counts 361, since it also counts held nets that the
+router was left to rework beside the changed cells. Of the 128 added cells,
+127 are hold buffers (BUFx2, 64 of them in lookup port 0's ingress unit), and
+one is the BUFx12f ``eco_buffer_1_r0`` that took the net of the moved driver
+``place11428`` (trial top-eco-f4's slew miss, run record "ECO runs",
+sections "top-eco-f3 and f4" and "top-eco-h1"), counted by a database query
+against the signed-off top.
+
+Sign-off with the updated kit and ``--release``, each run with the locked
+limits and the record compared::
+
+   SIGNOFF PASS fulmar_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with, in the top's run::
+
+   PASS  frozen       6 of 6 items passed, 146 s
+   PASS  electrical   13 of 13 items passed, 180 s
+   PASS  slack        36 of 36 items passed, 181 s
+   PASS  drc          3 of 3 items passed, 1646 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+
+The project's own checks on the ECO build, in the same run, passed:
+``count_banned fulmar_shard: 0 banned instances of 236616`` and
+``count_banned fulmar_em: 0 banned instances of 666492``; scan shift
+(``PASS: every scan flop shifted once, 4809 in 2 chains`` and ``24656 in 9
+chains``); the gate-level four-state runs (``FOUR-STATE PASS`` at both
+levels); the SLVT share (0.3% and 0.2%). Flat timing failed::
+
+   func   SS      setup  -0.002    -0.002    +0.009   -0.011      +0.009    -0.002  +0.015  +0.014
+   flat_timing: FAIL
+
+on one path into a partition, ``u_route/request_key[107]_reg`` to
+``u_shard1/g_lane[0].u_lane/input_key[107]_reg``, which a probe session on
+the stage's own timing read at +12.9 ps through the partition's timing model. The
+model's setup arc carries no OCV derate on the partition's own capture
+clock (219.7 ps in flat timing) and data path (149.3 ps), which flat timing
+derates by 5%. The stage aims at 12 ps and so left the path alone. The
+miss stands in ``signoff/pending`` (``flat_timing_eco``), and the next
+section gives the fix and its trial.
+
+Paths into the partitions: fix and trial
+----------------------------------------
+
+Since 3358e7e the stage gives the partitions' four clock pins 20 ps more
+setup uncertainty than the clock (48 ps against 28 ps), at the top only, so
+that its Vt swaps and its round aim past the model's gap on every path into
+a partition. A pin's uncertainty replaces the clock's: a probe session with
+48 ps on ``u_shard1/core_clk`` read the path above at -7.1 ps, 20 ps below
+its +12.9 ps. The 20 ps cover the 5% derate on the path's 219.7 ps of
+capture clock and 149.3 ps of data inside the partition (18.5 ps). The
+stage's setup figures include the extra uncertainty.
+
+Trial top-eco-g1 (run record "ECO runs") runs the stage with the fix on
+release-1b's signed-off top; its result follows when it ends.
+
 Updated kit
 ===========
 
@@ -501,10 +649,9 @@ so that later runs are compared with them.
 Not yet checked
 ---------------
 
-- No top ECO database has yet passed ``signoff/fulmar_em_eco.toml``:
-  top-eco-f4 misses slew on one pin (``signoff/pending``).
-- ``make signoff-eco`` has not run at the current commit, nor the ECO
-  build's flat timing; the hand-off of the ECO build has been written for
-  the partition only (clean-2's clone, 12 ps aim, ``check_handoff: PASS``).
-- The partition's ECO with the fixed Vt swaps (shard-eco-f1, f2: the same
-  database) was signed off by hand from a scratch folder, not by ``make``.
+- Flat timing on the ECO build misses by 2.0 ps in release-1b
+  (``signoff/pending``); the fix of section "Paths into the partitions: fix
+  and trial" has not run by ``make``.
+- The ECO's figures rest on the memories' typical-only views, derated by
+  10%, as the signed-off build's do, and are estimates where a path or a
+  power figure passes through a memory.

@@ -211,7 +211,91 @@ The partition's rows come from run route-6, whose views and hand-off give
 the same figures; clean-2's partition is route-6's database byte for byte.
 The top's rows were measured by the hand-off sessions (``make
 handoff-fulmar_em``) on the final database of the clean build clean-2, with
-the partition's models of the same build.
+the partition's models of the same build. The release run release-1b built
+both databases again byte for byte and its hand-off gave the same figures.
+
+The ECO build's views, written by release-1b's ``make handoff
+HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
+(12% more wire capacitance on M1 to M7), give a later clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Min to max (ps)
+     - Model's clock tree path (ps)
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - SS
+     - 4,809
+     - 252.4
+     - 229.5 to 277.6
+     - 225.5 to 281.7
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - TT
+     - 4,809
+     - 192.2
+     - 174.0 to 210.8
+     - 171.2 to 214.4
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - FF
+     - 4,809
+     - 156.9
+     - 141.1 to 174.4
+     - 138.9 to 177.8
+   * - ``fulmar_em``
+     - ``core_clk``
+     - SS
+     - 5,319
+     - 553.4
+     - 522.6 to 585.4
+     - 504.4 to 592.9
+   * - ``fulmar_em``
+     - ``core_clk``
+     - TT
+     - 5,319
+     - 427.1
+     - 406.1 to 457.5
+     - 387.8 to 463.4
+   * - ``fulmar_em``
+     - ``core_clk``
+     - FF
+     - 5,319
+     - 353.6
+     - 336.0 to 384.7
+     - 315.5 to 389.6
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - SS
+     - 101
+     - 171.2
+     - 158.3 to 212.6
+     - 155.8 to 215.3
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - TT
+     - 101
+     - 131.1
+     - 120.7 to 162.4
+     - 119.0 to 164.3
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - FF
+     - 101
+     - 107.5
+     - 98.6 to 133.0
+     - 97.3 to 134.4
+
+Both builds' views pass ``scripts/check_handoff.py`` in release-1b
+(``check_handoff: PASS`` for each build). A chip that integrates the ECO
+build balances its tree to the ECO rows.
+
 
 The model's clock tree paths include each partition's own clock latency.
 ``write_timing_model`` picks the latest sink (and the earliest) with that
@@ -544,9 +628,9 @@ These figures are estimates:
 
 These were not checked:
 
-* the views of the ECO build of the top, which has not been built on
-  clean-2's top (the clock latency table above comes from clean-2; the
-  other top figures in this note come from top-route-5 where they name it);
+* the port budgets, scan lengths and supply figures of this note on the ECO
+  build: they come from the signed-off build (top-route-5 where they name
+  it), and the ECO changes no port, pin, chain or grid;
 * reading the views into a chip-level timing or place-and-route tool;
 * the hand-off constraints in any timer but OpenROAD's, in particular
   whether it finds the reference registers by their names, which hold the

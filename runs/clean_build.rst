@@ -489,3 +489,74 @@ into the top's detailed route, since that router and a top ECO trial could
 not share the memory and the trials had to settle the ECO script first.
 The release is therefore still to be built, at the commit that carries the
 settled ECO script.
+
+Release run (release-1b)
+========================
+
+``make signoff SIGNOFF_ARGS=--release`` in the same clone, beside the
+locked limits, from 2026-12-25 23:12 to 2026-12-26 03:22 (UTC). The clone
+was pulled to 014edc1 (the ECO stage's buffer for a restored driver's net)
+before the run started, and three times while it ran, each time before the
+step that reads the changed file and at no stage input that had been built:
+
+- 43d7692 at 23:26, during the top's detailed route: the ECO checks also
+  count the SLVT share of both ECO databases;
+- 28ed6a4 at 23:27: the pending row of the top ECO's slew removed, since a
+  row under which nothing fails would fail the run;
+- 9ccdfe3 at 02:36, while the top ECO's sign-off ran and before its
+  ``record`` check: ``runs/signoff.csv`` holds the top ECO's power as
+  166.91 mW. Trial top-eco-f4 had recorded 33.96 mW, since its sign-off ran
+  with no partition run beside it and so counted the four partitions at
+  0 mW. The figure was renewed by ``signoff run signoff/fulmar_em_eco.toml
+  --only power,levels,record --record`` in the clone on this run's ECO
+  build, with the partition's ECO run beside it (``each fulmar_shard counts
+  with the 33.24 mW of its own run``).
+
+The stages that release-1a had built kept their content stamps: the
+partition to its final database and views, and the top to global route.
+Everything after them was built in this run. The top's detailed route
+(1 h 56 min at 12 threads, peak 21.1 GB) gave clean-2's database byte for
+byte (``10_droute.odb`` MD5 ``5a3359cb...``), with the same violation
+counts at every iteration, and so did its repair and finish stages
+(``final.odb`` MD5 ``963a0bd6...``). The partition's kit-update ECO took
+3 minutes (Vt swaps only) and gave trial shard-eco-f1's database byte for
+byte (``d378bcfa...``); the top's took 53 minutes (run record "ECO runs",
+section "release-1b").
+
+Sign-off, each run with ``--release``, the locked limits and the record
+compared::
+
+   SIGNOFF PASS fulmar_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fulmar_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks on the signed-off build all passed: floorplan
+check of both levels, SLVT share (0.1% and 0.0%), scan shift simulation
+(``PASS: every scan flop shifted once, 4809 in 2 chains`` and ``24656 in 9
+chains``), four-state reset runs on the RTL and both final netlists
+(``FOUR-STATE PASS``) and flat timing (``flat_timing: PASS``; setup +12 ps
+at SS, hold +6 ps at FF). On the ECO build, ``count_banned`` (0 of 236,616
+and 0 of 666,492), scan shift (both levels), the gate-level four-state runs
+and the SLVT share (0.3% and 0.2%) passed, and flat timing failed::
+
+   func   SS      setup  -0.002    -0.002    +0.009   -0.011      +0.009    -0.002  +0.015  +0.014
+   flat_timing: func SS setup: flat WNS -0.002 ns
+   flat_timing: FAIL
+
+The path runs from ``u_route/request_key[107]_reg`` through four BUFx3 on
+the top's long wire (slews up to 228 ps) into ``u_shard1/rq1_key[3]`` and
+three hold buffers to ``g_lane[0].u_lane/input_key[107]_reg``. A probe
+session on the ECO stage's own timing read the same path at +12.9 ps, the
+partition ending at its timing model; the model's setup arc (-68.6 ps)
+carries no OCV derate on the partition's own capture clock (219.7 ps flat)
+and data path (149.3 ps flat), which flat timing derates by 5%. The stage
+aims at 12 ps, so it left this path alone. ``signoff/pending`` lists the
+miss under ``flat_timing_eco``; trial top-eco-g1 tries the fix (run record
+"ECO runs").
+
+The hand-off views of both builds followed (``make handoff``, then with
+``HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update``), each ending in
+``check_handoff: PASS``. The make ended at 03:22 with exit status 2, since
+``flat-timing-eco`` had failed; every other target passed. From the run's
+start the rebuild took 4 h 10 min, the top's detailed route half of it.

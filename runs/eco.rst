@@ -308,3 +308,48 @@ The estimate after the incremental global route showed no slew or
 capacitance violator, with many EST-0026 warnings (pins whose routes the
 estimate lacks). The same steps as f4 up to the round, and the new buffer
 ``eco_buffer_1_r0``: the routed result is judged by release-1b's ECO build.
+
+release-1b
+==========
+
+The ECO build of the release run release-1b (run record "Clean builds: make
+signoff from a fresh clone", section "Release run (release-1b)"), by make at
+014edc1 on the signed-off databases (partition MD5 ``1a427c37...``, top
+``963a0bd6...``). The partition's stage (23:13 to 23:16, 3 threads) gave
+trial shard-eco-f1's database byte for byte (MD5 ``d378bcfa...``), 114 Vt
+swaps and nothing else. The top's stage (01:17 to 02:10, 12 threads, peak
+25.2 GB) on the partition's ECO views::
+
+   Vt swaps on the routed wires: 119 instances, 15 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 resized cells moved by the legalizer, given back their master and place; 1 of their nets given a buffer
+   round 1, detailed route: 0 violations; 29840 held wires kept exactly
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 126 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+The router went 668, 121, 122, 10, 1, 1 and 0 over seven iterations. Both
+ECO levels gave SIGNOFF PASS with ``--release`` (30 and 31 passed); the
+top's sign-off read setup +9.3 ps, hold +10.0 ps (FF), 0 pins over a slew
+limit, and ``frozen``: 126 cells resized, 128 added, 0 removed, 0 moved,
+361 nets routed again. Flat timing on the ECO build failed by 2.0 ps on a
+path into ``u_shard1`` that the stage's timing reads at +12.9 ps through the
+partition's model (document "Kit-update ECO record", section "The ECO build
+of release run release-1b").
+
+top-eco-g1
+==========
+
+The top's stage at 3358e7e (20 ps more setup uncertainty at the partitions'
+clock pins), by hand at 12 threads on release-1b's signed-off top and the
+partition's ECO views of the same build, written to a scratch folder, from
+03:11::
+
+   setup figures count 20 ps more uncertainty at the partitions' clock pins (48 ps)
+   signed off, raised capacitance: setup -54.1 ps (TNS -1406.0) at SS, 179.0 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 26 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 152 instances, 15 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
+
+With the paths into the partitions held 20 ps tighter, 152 Vt swaps (119
+in release-1b) brought setup back to the same +6.5 ps.
+
+The trial was still routing when this record was written.

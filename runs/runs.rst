@@ -432,3 +432,23 @@ produce the figure.
      - 0 router violations; lvs and routing pass
      - -
      - eco.rst
+   * - top-eco-h1
+     - fulmar_em
+     - scratch: the top's kit-update ECO at 014edc1 stopped before its detailed route; the moved driver's net got its buffer, no slew violator on the estimate
+     - +6.5 (after the Vt swaps)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - eco.rst
+   * - release-1b
+     - both, both builds
+     - ``make signoff SIGNOFF_ARGS=--release`` in release-1a's clone at 014edc1 to 9ccdfe3: SIGNOFF PASS on all four configurations with ``--release``; own checks pass but flat timing on the ECO build (-2.0 ps)
+     - +9.3 (partition), +13.0 (top); ECO +12.1 and +9.3; flat ECO -2.0
+     - 0; flat ECO -2.0
+     - +8.4, +6.3; ECO +8.6, +10.0 (FF)
+     - -
+     - 0 router violations; drc passes at all four
+     - 104,211.7 um2 die
+     - clean_build.rst
