@@ -153,8 +153,29 @@ its +12.9 ps. The 20 ps cover the 5% derate on the path's 219.7 ps of
 capture clock and 149.3 ps of data inside the partition (18.5 ps). The
 stage's setup figures include the extra uncertainty.
 
-Trial top-eco-g1 (run record "ECO runs") runs the stage with the fix on
-release-1b's signed-off top; its result follows when it ends.
+Trial top-eco-g1 (run record "ECO runs") ran the stage at 3358e7e by hand
+on release-1b's signed-off top with the partition's ECO views of the same
+build. 152 Vt swaps (119 before) met the tighter aim; the round changed the
+same 135 instances and routed clean, every held wire kept::
+
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+Its sign-off (``signoff run signoff/fulmar_em_eco.toml -j 8 -D build=FOLDER``
+on a folder of links to the trial and to release-1b's build, with
+release-1b's partition ECO run beside its output folder) and flat timing on
+that run and release-1b's partition ECO run::
+
+   SIGNOFF PASS fulmar_em_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   func   SS      setup  +0.009    0.000     +0.009   +0.000      +0.009    +0.021  +0.015  +0.014
+   flat_timing: PASS
+
+Setup +9.3 ps and hold +10.0 ps at sign-off, as in release-1b; the paths
+into the partitions now read +21 ps flat (-2 ps before), and flat timing
+equals the top's own sign-off at SS. ``frozen``: 159 cells resized, 128
+added, 0 removed, 0 moved, 361 nets routed again. The ECO build by ``make``
+at this commit has not run yet, so ``signoff/pending`` keeps the row until
+a release run confirms it.
 
 Updated kit
 ===========
@@ -650,8 +671,9 @@ Not yet checked
 ---------------
 
 - Flat timing on the ECO build misses by 2.0 ps in release-1b
-  (``signoff/pending``); the fix of section "Paths into the partitions: fix
-  and trial" has not run by ``make``.
+  (``signoff/pending``); with the fix of section "Paths into the
+  partitions: fix and trial" it passes in trial top-eco-g1, run by hand,
+  but not yet by ``make``.
 - The ECO's figures rest on the memories' typical-only views, derated by
   10%, as the signed-off build's do, and are estimates where a path or a
   power figure passes through a memory.

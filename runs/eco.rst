@@ -352,4 +352,36 @@ partition's ECO views of the same build, written to a scratch folder, from
 With the paths into the partitions held 20 ps tighter, 152 Vt swaps (119
 in release-1b) brought setup back to the same +6.5 ps.
 
-The trial was still routing when this record was written.
+The round changed the same 135 instances and routed 288 nets again; the
+router went 668, 121, 122, 10, 1, 1 and 0 (03:11 to 03:55)::
+
+   round 1, detailed route: 0 violations; 29840 held wires kept exactly
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+GDS by the flow's ``def2stream.py`` as make writes it, then sign-off from
+the repository's root (03:55 to 04:23) on a folder of links to the trial and
+release-1b's build, its output folder beside a link to release-1b's
+partition ECO run, so that ``levels`` finds the partition's run::
+
+   signoff run signoff/fulmar_em_eco.toml -j 8 -D build=FOLDER --out OUT/fulmar_em_eco
+   PASS  frozen       6 of 6 items passed, 144 s
+   PASS  electrical   13 of 13 items passed, 178 s
+   PASS  slack        36 of 36 items passed, 179 s
+   PASS  drc          3 of 3 items passed, 1676 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fulmar_em_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Flat timing on that run and release-1b's partition ECO run
+(``FLAT_TOP=OUT/fulmar_em_eco FLAT_PARTITION=... bash
+scripts/flat_timing.sh``, 04:23 to 04:27)::
+
+   func   SS      setup  +0.009    0.000     +0.009   +0.000      +0.009    +0.021  +0.015  +0.014
+   func   FF      hold   +0.010    0.000     +0.010   -0.000      +0.010    +0.070  +0.013  +0.010
+   flat_timing: PASS
+
+The paths into the partitions read +21 ps flat against -2 ps in
+release-1b. Sign-off's figures: setup +9.3 ps, hold +10.0 ps, 166.91 mW
+(estimate), ``frozen`` 159 resized, 128 added, 0 moved, 361 nets routed
+again.

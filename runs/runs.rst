@@ -452,3 +452,13 @@ produce the figure.
      - 0 router violations; drc passes at all four
      - 104,211.7 um2 die
      - clean_build.rst
+   * - top-eco-g1
+     - fulmar_em
+     - scratch: the top's kit-update ECO at 3358e7e (20 ps more setup uncertainty at the partitions' clock pins) on release-1b's signed-off top; SIGNOFF PASS (31 passed) by hand and flat timing PASS (+21 ps into the partitions)
+     - +9.3 (raised capacitance); flat +9.3
+     - 0
+     - +10.0 (FF)
+     - -
+     - 0 router violations; drc passes
+     - -
+     - eco.rst

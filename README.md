@@ -96,14 +96,18 @@ Closed:
   by `scripts/check_handoff.py`.
 
 Open:
-- flat timing on the ECO build: setup at SS -2.0 ps on
+- flat timing on the ECO build: in release-1b, setup at SS -2.0 ps on
   `u_route/request_key[107]_reg` to `u_shard1/g_lane[0].u_lane/input_key[107]_reg`
   (`signoff/pending`). The top's ECO stage judges paths into the partitions
   by the partitions' timing models, whose setup arcs carry no OCV derate on
   the partition's own capture clock and data path; on this path the model
-  reads +12.9 ps, above the stage's 12 ps aim, so the stage left it alone.
-  The fix, an aim on paths into the partitions that covers the gap, is not
-  yet written; release 1.0 waits for it;
+  read +12.9 ps, above the stage's 12 ps aim. The stage now aims 20 ps
+  further on paths into the partitions (commit 3358e7e). With that, trial
+  top-eco-g1, run by hand on release-1b's signed-off top, gave `SIGNOFF
+  PASS fulmar_em_eco: 31 passed` and `flat_timing: PASS` (+21 ps into the
+  partitions, setup +9.3 ps and hold +10.0 ps as before). The ECO build by
+  `make` at this commit has not run, so release 1.0 waits for a release run
+  that includes it;
 - the top's flow repair round aims its slew repair at the libraries'
   320 ps for every net, not at a partition pin's 150 ps (the placement
   stage's pin buffers meet that limit, and the signed-off top needed no
@@ -154,7 +158,7 @@ detailed routing, at the same thread count on an earlier placement, took
 kit-update ECO took 3 minutes at 3 threads (Vt swaps only), its views
 3 minutes and its sign-off 14 minutes at `-j 4`; the top's ECO took
 53 minutes at 12 threads (peak 25.2 GB) and its sign-off 28 minutes at
-`-j 8`; the ECO checks and both builds' hand-off views about 40 minutes.
+`-j 8`; the ECO checks and both builds' hand-off views 28 minutes.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
