@@ -8,15 +8,18 @@ clock gates. Wire capacitance on M1 to M7 rises by 12%, while M8, M9 and the
 vias stay as they were. The ECO runs on the signed-off databases of both
 levels with the updated kit.
 
-The ECO build of release run release-1b
-=======================================
+The ECO build of release 1.0
+============================
 
-The release run release-1b (``make signoff SIGNOFF_ARGS=--release`` in a
-fresh clone; run record "Clean builds: make signoff from a fresh clone",
-section "Release run (release-1b)") built the ECO of both levels from their
-signed-off databases (partition ``final.odb`` MD5 ``1a427c37...``, top
-``963a0bd6...``, both byte for byte those of the clean build clean-2) and
-signed both off on the updated kit. Figures before the ECO are the signed-off
+The release run release-1c (``make signoff SIGNOFF_ARGS=--release`` at
+e92e588; run record "Clean builds: make signoff from a fresh clone",
+section "Release run (release-1c): release 1.0") built the ECO of both
+levels from their signed-off databases (partition ``final.odb`` MD5
+``1a427c37...``, top ``963a0bd6...``, both byte for byte those of the clean
+build clean-2) and signed both off on the updated kit. The top's stage
+counts 20 ps more setup uncertainty at the partitions' clock pins than the
+clock (section "Paths into the partitions: fix and trial"), which its setup
+figures include. Figures before the ECO are the signed-off
 databases on the raised capacitance, as the stage extracts them; figures
 after are the ECO databases. Slew and capacitance violations count pins.
 
@@ -36,7 +39,7 @@ after are the ECO databases. Slew and capacitance violations count pins.
    * - setup at SS, TNS (stage's extraction)
      - -33.8 ps, -184.6 ps
      - +12.1 ps, 0
-     - -36.0 ps, -714.6 ps
+     - -54.1 ps, -1,406.0 ps
      - +9.3 ps, 0
    * - setup at FF
      - +212.9 ps
@@ -57,7 +60,7 @@ after are the ECO databases. Slew and capacitance violations count pins.
      -
      - 114, 0, 0, 0
      -
-     - 126, 128, 0, 0
+     - 159, 128, 0, 0
    * - nets routed again (sign-off ``frozen``)
      -
      - 0
@@ -83,12 +86,14 @@ shard-eco-f1's database, MD5 ``d378bcfa...``)::
    after the Vt swaps, extracted: setup 12.1 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 0 slew and 0 capacitance violations
    against the signed-off database: 114 cells resized, 0 added, 0 removed, 0 moved; 0 nets routed again in 0 rounds; 0 banned instances
 
-The top's stage, 53 minutes at 12 threads (peak 25.2 GB in the detailed
-route), on the partition's ECO views::
+The top's stage, 52 minutes at 12 threads (the router's peak 25.0 GB), on
+the partition's ECO views, byte for byte trial top-eco-g1's database (MD5
+``e5a84d4c...``)::
 
+   setup figures count 20 ps more uncertainty at the partitions' clock pins (48 ps)
    banned instances: 0 before the swap, 0 after, of 100 banned masters
-   signed off, raised capacitance: setup -36.0 ps (TNS -714.6) at SS, 179.0 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 26 slew and 0 capacitance violations
-   Vt swaps on the routed wires: 119 instances, 15 of them drivers of nets over a limit
+   signed off, raised capacitance: setup -54.1 ps (TNS -1406.0) at SS, 179.0 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 26 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 152 instances, 15 of them drivers of nets over a limit
    after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
    round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
    round 1: 1 resized cells moved by the legalizer, given back their master and place; 1 of their nets given a buffer
@@ -96,7 +101,7 @@ route), on the partition's ECO views::
    round 1: 29840 nets held in place, 4027 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
    round 1, detailed route: 0 violations; 29840 held wires kept exactly
    ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
-   against the signed-off database: 126 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+   against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
 
 The stage counts 317 nets routed again, the nets whose wires it destroyed.
 Sign-off's ``frozen`` counts 361, since it also counts held nets that the
@@ -115,10 +120,10 @@ limits and the record compared::
 
 with, in the top's run::
 
-   PASS  frozen       6 of 6 items passed, 146 s
-   PASS  electrical   13 of 13 items passed, 180 s
-   PASS  slack        36 of 36 items passed, 181 s
-   PASS  drc          3 of 3 items passed, 1646 s
+   PASS  frozen       6 of 6 items passed, 132 s
+   PASS  electrical   13 of 13 items passed, 171 s
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 1651 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
 
@@ -127,7 +132,21 @@ The project's own checks on the ECO build, in the same run, passed:
 ``count_banned fulmar_em: 0 banned instances of 666492``; scan shift
 (``PASS: every scan flop shifted once, 4809 in 2 chains`` and ``24656 in 9
 chains``); the gate-level four-state runs (``FOUR-STATE PASS`` at both
-levels); the SLVT share (0.3% and 0.2%). Flat timing failed::
+levels); the SLVT share (0.3%, 93 cells, and 0.2%, 64 cells); flat timing
+across the hierarchy::
+
+   mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+   func   SS      setup  +0.009    0.000     +0.009   +0.000      +0.009    +0.021  +0.015  +0.014
+   func   FF      hold   +0.010    0.000     +0.010   -0.000      +0.010    +0.070  +0.013  +0.010
+   flat_timing: PASS
+
+Paths into the partitions: fix and trial
+----------------------------------------
+
+The release run before, release-1b (at 9ccdfe3, the stage without the
+extra uncertainty: 119 Vt swaps, 126 cells resized, otherwise the same
+round and the same sign-off figures), passed every check above but flat
+timing, which failed::
 
    func   SS      setup  -0.002    -0.002    +0.009   -0.011      +0.009    -0.002  +0.015  +0.014
    flat_timing: FAIL
@@ -137,12 +156,7 @@ on one path into a partition, ``u_route/request_key[107]_reg`` to
 the stage's own timing read at +12.9 ps through the partition's timing model. The
 model's setup arc carries no OCV derate on the partition's own capture
 clock (219.7 ps in flat timing) and data path (149.3 ps), which flat timing
-derates by 5%. The stage aims at 12 ps and so left the path alone. The
-miss stands in ``signoff/pending`` (``flat_timing_eco``), and the next
-section gives the fix and its trial.
-
-Paths into the partitions: fix and trial
-----------------------------------------
+derates by 5%. The stage aims at 12 ps and so left the path alone.
 
 Since 3358e7e the stage gives the partitions' four clock pins 20 ps more
 setup uncertainty than the clock (48 ps against 28 ps), at the top only, so
@@ -173,9 +187,9 @@ that run and release-1b's partition ECO run::
 Setup +9.3 ps and hold +10.0 ps at sign-off, as in release-1b; the paths
 into the partitions now read +21 ps flat (-2 ps before), and flat timing
 equals the top's own sign-off at SS. ``frozen``: 159 cells resized, 128
-added, 0 removed, 0 moved, 361 nets routed again. The ECO build by ``make``
-at this commit has not run yet, so ``signoff/pending`` keeps the row until
-a release run confirms it.
+added, 0 removed, 0 moved, 361 nets routed again. Release-1c's ECO build by
+``make`` then gave the trial's database byte for byte and the figures of
+the section above.
 
 Updated kit
 ===========
@@ -667,13 +681,14 @@ it (``no run of its own has judged this GDS``), which make's build folder
 does. The run wrote the top ECO's first figures to ``runs/signoff.csv``,
 so that later runs are compared with them.
 
-Not yet checked
----------------
+Weaknesses and estimates
+------------------------
 
-- Flat timing on the ECO build misses by 2.0 ps in release-1b
-  (``signoff/pending``); with the fix of section "Paths into the
-  partitions: fix and trial" it passes in trial top-eco-g1, run by hand,
-  but not yet by ``make``.
+- The stage's extra 20 ps at the partitions' clock pins covers the
+  partition models' missing OCV derate on the path that missed in
+  release-1b (18.5 ps); it is a margin, not a derated model, and a partition with
+  a longer internal clock or data path would need more. Flat timing, which
+  derates both, is the check that judges it.
 - The ECO's figures rest on the memories' typical-only views, derated by
   10%, as the signed-off build's do, and are estimates where a path or a
   power figure passes through a memory.

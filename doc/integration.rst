@@ -211,10 +211,11 @@ The partition's rows come from run route-6, whose views and hand-off give
 the same figures; clean-2's partition is route-6's database byte for byte.
 The top's rows were measured by the hand-off sessions (``make
 handoff-fulmar_em``) on the final database of the clean build clean-2, with
-the partition's models of the same build. The release run release-1b built
-both databases again byte for byte and its hand-off gave the same figures.
+the partition's models of the same build. The release runs release-1b and
+release-1c (release 1.0) built both databases again byte for byte and their
+hand-off gave the same figures.
 
-The ECO build's views, written by release-1b's ``make handoff
+The ECO build's views, written by release-1c's ``make handoff
 HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
 (12% more wire capacitance on M1 to M7), give a later clock:
 
@@ -292,8 +293,10 @@ HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
      - 98.6 to 133.0
      - 97.3 to 134.4
 
-Both builds' views pass ``scripts/check_handoff.py`` in release-1b
-(``check_handoff: PASS`` for each build). A chip that integrates the ECO
+Both builds' views pass ``scripts/check_handoff.py`` in release-1b and
+release-1c (``check_handoff: PASS`` for each build). Release-1c's ECO views
+give the same latency and clock tree path figures as release-1b's, to the
+tenth of a picosecond, although its top ECO swapped 33 more cells' Vt. A chip that integrates the ECO
 build balances its tree to the ECO rows.
 
 

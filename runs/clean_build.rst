@@ -560,3 +560,76 @@ The hand-off views of both builds followed (``make handoff``, then with
 ``check_handoff: PASS``. The make ended at 03:22 with exit status 2, since
 ``flat-timing-eco`` had failed; every other target passed. From the run's
 start the rebuild took 4 h 10 min, the top's detailed route half of it.
+
+Release run (release-1c): release 1.0
+=====================================
+
+``make signoff SIGNOFF_ARGS=--release`` in the same clone, beside the
+locked limits, pulled to e92e588 before the start, from 2026-12-26 04:44 to
+06:46 (UTC), at one commit throughout. Since release-1b the commits had
+changed one stage input, the kit-update ECO script (3358e7e: 20 ps more
+setup uncertainty at the partitions' clock pins, at the top only), and
+``signoff/pending``; every stage whose inputs' content was unchanged kept
+its stamp, so both signed-off builds are release-1b's, themselves byte for
+byte clean-2's (partition ``final.odb`` MD5 ``1a427c37...``, top
+``963a0bd6...``). Both kit-update ECO stages ran again:
+
+- the partition's, 3 minutes: 114 Vt swaps, the database byte for byte
+  release-1b's (``d378bcfa...``);
+- the top's, 52 minutes at 12 threads (peak 25.0 GB): 152 Vt swaps, one
+  round, 0 router violations, every held wire kept; the database is byte
+  for byte that of trial top-eco-g1 (``e5a84d4c...``). Stage summary::
+
+     ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+     against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+Sign-off, each run with ``--release``, the locked limits and the record
+compared (``lock`` and ``record`` passed in every run)::
+
+   SIGNOFF PASS fulmar_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fulmar_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every one of the project's own checks passed, on both builds:
+
+- signed-off build: floorplan check of both levels; SLVT share (0.1% and
+  0.0%); scan shift (``PASS: every scan flop shifted once, 4809 in 2
+  chains`` and ``24656 in 9 chains``); four-state reset runs on the RTL and
+  both final netlists (``FOUR-STATE PASS``); flat timing (``flat_timing:
+  PASS``, setup +12 ps at SS into the partitions, hold +6 ps at FF);
+- ECO build: ``count_banned fulmar_shard: 0 banned instances of 236616``
+  and ``count_banned fulmar_em: 0 banned instances of 666492``; scan shift
+  at both levels; gate-level four-state runs at both levels; SLVT share
+  (0.3%, 93 cells, and 0.2%, 64 cells); flat timing::
+
+     mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+     func   SS      setup  +0.009    0.000     +0.009   +0.000      +0.009    +0.021  +0.015  +0.014
+     func   FF      hold   +0.010    0.000     +0.010   -0.000      +0.010    +0.070  +0.013  +0.010
+     flat_timing: PASS
+
+The hand-off views of both builds ended in ``check_handoff: PASS``; the ECO
+build's clock latency and the models' clock tree paths are release-1b's to
+the tenth of a picosecond. The run's exit status was not captured (it ran
+under ``nohup`` without it); its log holds no failed recipe and ends with
+the ECO build's ``check_handoff: PASS``.
+
+This run is release 1.0 at commit e92e588: SIGNOFF PASS at every level and
+on both builds, and every own check passing. The clone's ``build/`` was
+empty at the start of release-1a (2acf7f3); release-1a, release-1b and this
+run each redid what their commits' content changed, so no single run here
+built everything from empty at e92e588. A run from a fresh clone of e92e588
+with an empty ``build/`` (release-1d, next section) was started at 04:45
+beside this one.
+
+Release run from empty (release-1d)
+===================================
+
+``make signoff SIGNOFF_ARGS=--release`` in a new clone of e92e588 beside the
+locked limits, with ``build/`` a link to an empty folder, from 04:45 on
+2026-12-26. Until 06:48 it ran at a lower priority (``nice`` 10) beside
+release-1c; the thread counts are pinned, so that changes its times only.
+The partition's detailed route gave release-1c's ``10_droute.odb`` byte for
+byte (MD5 ``b8ec7700...``). When this record was written the run was at the
+top's stages after the clock tree; its result is not part of release 1.0's
+figures.

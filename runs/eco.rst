@@ -385,3 +385,22 @@ The paths into the partitions read +21 ps flat against -2 ps in
 release-1b. Sign-off's figures: setup +9.3 ps, hold +10.0 ps, 166.91 mW
 (estimate), ``frozen`` 159 resized, 128 added, 0 moved, 361 nets routed
 again.
+
+release-1c
+==========
+
+The ECO build of release run release-1c (run record "Clean builds: make
+signoff from a fresh clone", section "Release run (release-1c): release
+1.0"), by make at e92e588 on the same signed-off databases. The partition's
+stage (04:44 to 04:47) gave release-1b's database byte for byte (MD5
+``d378bcfa...``). The top's stage (04:50 to 05:42, 12 threads, the router's
+peak 25.0 GB) gave trial top-eco-g1's database byte for byte (MD5
+``e5a84d4c...``), with the same log: 152 Vt swaps, one round, the router
+at 0 violations after seven iterations, every held wire kept::
+
+   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+
+SIGNOFF PASS with ``--release`` at both levels (30 and 31 passed), and flat
+timing PASS on the ECO build (setup +9 ps at SS, +21 ps into the
+partitions; hold +10 ps at FF).

@@ -139,7 +139,7 @@ First run on both levels' final data (top-snap-3)
 
 ``FLAT_TOP=<scratch folder>/signoff/fulmar_em bash scripts/flat_timing.sh``
 on the scratch sign-off run top-snap-3 of the top (run top-route-3's routed
-database, finished without the repair stage; runs/top_route.rst) and the
+database, finished without the repair stage; run record "Top clock tree and routing") and the
 partition's signed-off run route-5, 4 threads a session, 203 s for six
 sessions. Its first attempt ran every session and then stopped in the
 comparison with ``TypeError: unsupported operand type(s) for -: 'float' and

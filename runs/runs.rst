@@ -18,7 +18,7 @@ produce the figure.
      - Overflow
      - DRC
      - Area (um2)
-     - Record
+     - Run record
    * - synth-d6, d8, d9, d10
      - fulmar_shard
      - synthesis
@@ -28,7 +28,7 @@ produce the figure.
      - -
      - -
      - 8,697 to 9,471
-     - first_synthesis.rst
+     - "Partition first synthesis and the lane queue depth"
    * - place-1
      - fulmar_shard
      - detailed placement
@@ -38,7 +38,7 @@ produce the figure.
      - -
      - -
      - 56.13% utilization
-     - shard_placement.rst
+     - "Partition placement"
    * - place-2
      - fulmar_shard
      - detailed placement
@@ -48,7 +48,7 @@ produce the figure.
      - -
      - -
      - 56.62% utilization
-     - shard_placement.rst
+     - "Partition placement"
    * - place-3
      - fulmar_shard
      - detailed placement
@@ -58,7 +58,7 @@ produce the figure.
      - -
      - -
      - 56.15% utilization, 140.1 x 126.4 um core
-     - shard_placement.rst
+     - "Partition placement"
    * - floorplan-1, floorplan-2
      - fulmar_em
      - floorplan (failed)
@@ -68,7 +68,7 @@ produce the figure.
      - -
      - -
      - -
-     - top_placement.rst
+     - "Top-level placement"
    * - place-1
      - fulmar_em
      - detailed placement
@@ -78,7 +78,7 @@ produce the figure.
      - -
      - -
      - 346.2 x 288.9 um die
-     - top_placement.rst
+     - "Top-level placement"
    * - stitch-1
      - fulmar_shard
      - scan stitching
@@ -98,7 +98,7 @@ produce the figure.
      - 0
      - 0
      - 58.81% utilization
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - route-2
      - fulmar_shard
      - global route (failed)
@@ -108,7 +108,7 @@ produce the figure.
      - overflow at the east and north edges
      - -
      - -
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - route-3
      - fulmar_shard
      - detailed route, full sign-off
@@ -118,7 +118,7 @@ produce the figure.
      - 0
      - 0
      - 58.6% utilization, 27,172 cells at stitching
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - top-route-1
      - fulmar_em
      - scan stitching; global route stopped
@@ -128,7 +128,7 @@ produce the figure.
      - 4,461 edges (one pass)
      - -
      - 31,028 cells
-     - top_route.rst
+     - "Top clock tree and routing"
    * - route-4
      - fulmar_shard
      - repair stage on route-3's routed database, full sign-off: PASS
@@ -138,7 +138,7 @@ produce the figure.
      - 0
      - 0
      - 4,016.9 um2 cell area, 17,995.8 um2 die
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - top-probe-A to F
      - fulmar_em
      - scan stitching, one global-route pass (scratch builds)
@@ -148,7 +148,7 @@ produce the figure.
      - 9,017 down to 1,448 edges (one pass)
      - -
      - -
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-route-2
      - fulmar_em
      - detailed route stopped at 77 violations
@@ -158,7 +158,7 @@ produce the figure.
      - 0 (18 rounds)
      - 77 router violations
      - 347.4 x 300.0 um die, 31,646 cells
-     - top_route.rst
+     - "Top clock tree and routing"
    * - route-5
      - fulmar_shard
      - full sign-off: PASS (rebuild of route-4 on a new machine, byte-identical)
@@ -168,7 +168,7 @@ produce the figure.
      - 0
      - 0
      - 4,016.9 um2 cell area, 17,995.8 um2 die
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - top-route-3
      - fulmar_em
      - detailed route stopped at 4 violations
@@ -178,7 +178,7 @@ produce the figure.
      - 0 (19 rounds)
      - 4 router violations
      - 347.4 x 300.0 um die, 31,276 standard cells (scripts/vt_share.tcl)
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-snap-3
      - fulmar_em
      - scratch finish, GDS and full sign-off of top-route-3's routed database: FAIL on stale pending rows; OPEN once they were removed (see record)
@@ -188,7 +188,7 @@ produce the figure.
      - -
      - 4 router violations; DRC clean on the windows the deck ran on
      - 4,910.3 um2 top cell area, 104,211.7 um2 die, 31,276 cells
-     - top_route.rst
+     - "Top clock tree and routing"
    * - route-5 (again)
      - fulmar_shard
      - full sign-off of route-5's database with the RTL of commit d256316 (the lane queue's assertion only; synthesized netlist and stages 5 to 9 rebuilt byte for byte): PASS
@@ -198,7 +198,7 @@ produce the figure.
      - 0
      - 0
      - 4,016.9 um2 cell area, 17,995.8 um2 die
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - top-route-4
      - fulmar_em
      - detailed route clean; repair stage failed (DRT-1231 twice, then 1,892 router violations)
@@ -208,7 +208,7 @@ produce the figure.
      - 0 (17 rounds)
      - 0 router violations
      - 347.4 x 300.0 um die, 32,299 cells
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-snap-4
      - fulmar_em
      - scratch finish, GDS and full sign-off of top-route-4's routed database (see record)
@@ -218,7 +218,7 @@ produce the figure.
      - -
      - 0 router violations; drc and lvs pass
      - 4,970.6 um2 top cell area, 104,211.7 um2 die
-     - top_route.rst
+     - "Top clock tree and routing"
    * - route-6
      - fulmar_shard
      - full sign-off: PASS (second rebuild on a new machine, every figure of route-5)
@@ -228,7 +228,7 @@ produce the figure.
      - 0
      - 0
      - 4,016.9 um2 cell area, 17,995.8 um2 die
-     - shard_route.rst
+     - "Partition clock tree and routing"
    * - top-route-5
      - fulmar_em
      - full flow to GDS (repair stage by Vt swaps, no routing again) and full sign-off: PASS
@@ -238,7 +238,7 @@ produce the figure.
      - 0 (17 rounds)
      - 0 router violations; drc and lvs pass
      - 4,980.3 um2 top cell area, 104,211.7 um2 die, 32,343 cells
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-route-6
      - fulmar_em
      - rebuild from synthesis (write acknowledges return 0) with the partition views of route-6 rewritten at boundary slews, each copy's clock aligned; repair stage by Vt swaps to GDS; sign-off FAIL on slew (64 pins, rb_word[16..31] at the partitions, up to 241.9 ps against 150 ps), output setup (-0.36 ps) and port skew (63.0 ps against 47.15 ps); flat timing -7.1 ps into the partitions; gate-level four-state PASS
@@ -248,7 +248,7 @@ produce the figure.
      - 0
      - 0 router violations; drc and lvs pass
      - 5,326 um2 top cell area, 104,210 um2 die, 36,698 placed cells
-     - top_route.rst, flat_timing.rst
+     - "Top clock tree and routing", "Flat timing across the hierarchy"
    * - top-route-7
      - fulmar_em
      - rebuild from placement: partition input pins' drivers sized up and buffered, port registers held within 20 ps at the tree and after stitching; stopped at global route after three tries (overflow, GRT-0229, an incremental route that did not end)
@@ -258,7 +258,7 @@ produce the figure.
      - 0 at the initial route; the first repair round did not end
      - -
      - -
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-eco-drt-4, 5
      - fulmar_em
      - scratch rounds on top-route-5's routed database (250 cells sized up, 40 buffers) with every untouched net held ``FIXED``: round 4 killed for memory in the first iteration; round 5 stopped on DRT-1231 at a held net's latent wire end
@@ -268,7 +268,7 @@ produce the figure.
      - -
      - 1,623 router violations, then DRT-1231
      - -
-     - top_eco_drt.rst
+     - "Routing again on the routed top: DRT-1231"
    * - top-eco-drt-6
      - fulmar_em
      - the same round with the nets over changed cells left to the router and the 27 nets with a latent wire end routed anew: 0 router violations in 5,184 s; 32,873 untouched nets kept every wire
@@ -278,7 +278,7 @@ produce the figure.
      - -
      - 0 router violations
      - -
-     - top_eco_drt.rst
+     - "Routing again on the routed top: DRT-1231"
    * - top-repair-1
      - fulmar_em
      - the flow's top repair stage with its held round, in a scratch folder on top-route-6's routed database: Vt swaps (22), then one round (9 hold buffers, 18 nets routed again, 20 with a latent wire end routed anew, 23 over a changed cell left to the router) with 0 router violations; 37,853 held nets kept every wire; the 64 partition pins over 150 ps stay, since the round aims at 320 ps
@@ -288,7 +288,7 @@ produce the figure.
      - -
      - 0 router violations
      - -
-     - top_eco_drt.rst
+     - "Routing again on the routed top: DRT-1231"
    * - top-eco-t1, t2
      - fulmar_em
      - trials of the kit-update ECO on top-route-6 (no banned instance; setup -39.2 ps on the raised capacitance): GRT-0116 at the incremental route, then with every net held the router stayed at 11 M2 violations; stopped
@@ -298,7 +298,7 @@ produce the figure.
      - -
      - 11 router violations, stopped
      - -
-     - eco.rst
+     - "ECO runs"
    * - top-eco-t5
      - fulmar_em
      - the kit-update ECO stage on top-route-6 with the held router: round 1 routed with 0 violations and every held wire kept; round 2 routed with 0 violations but changed 324 held wires, and the stage stopped; one round a session since
@@ -308,7 +308,7 @@ produce the figure.
      - -
      - 0 router violations in both rounds
      - -
-     - eco.rst
+     - "ECO runs"
    * - shard-eco-2
      - fulmar_shard
      - the partition's kit-update ECO by ``make signoff-eco-fulmar_shard`` in clean-1's clone: the same database as shard-eco-1 byte for byte; SIGNOFF PASS on the updated kit (28 passed)
@@ -318,7 +318,7 @@ produce the figure.
      - -
      - 0
      - 17,995.8 um2 die
-     - eco.rst
+     - "ECO runs"
    * - clean-1
      - both
      - ``make signoff`` on a fresh clone of d4b97c3: partition byte for byte route-6's database, SIGNOFF PASS (28 passed); top through global routing (setup +7.9 ps, hold +10.0 ps, 0 slew violations on the estimate); its detailed routing, run again in full, ended with 4 violations at two south pins that a placement regression had put at the shadow memories' edges; rebuilt from placement with the pins clear, it stopped at global route with setup -49.5 ps (a scan input path and rebuild-unit paths across unshared clock branches)
@@ -328,7 +328,7 @@ produce the figure.
      - 0 (both levels' global routes)
      - partition 0; top 4 router violations
      - 17,995.8 um2 partition die
-     - clean_build.rst
+     - "Clean builds: make signoff from a fresh clone"
    * - top-heads-1
      - fulmar_em
      - scratch: clean-1's clock tree, then each scan chain started at the register nearest its port; to global route
@@ -338,7 +338,7 @@ produce the figure.
      - 0
      - -
      - -
-     - top_route.rst
+     - "Top clock tree and routing"
    * - top-tree-1
      - fulmar_em
      - scratch: clean-1's placement, then the partitions' clock trunk with the top's tree hung on it, and the chain heads; to global route
@@ -348,7 +348,7 @@ produce the figure.
      - 0
      - -
      - -
-     - top_route.rst
+     - "Top clock tree and routing"
    * - shard-eco-t12
      - fulmar_shard
      - scratch: the partition's kit-update ECO with its setup aim at 12 ps instead of 5 ps, on route-6's database (clean-2's); not signed off
@@ -358,7 +358,7 @@ produce the figure.
      - -
      - 0 router violations
      - -
-     - eco.rst
+     - "ECO runs"
    * - clean-2
      - both
      - ``make signoff`` on a fresh clone of 3c8418d on a new machine: partition byte for byte route-6's database, SIGNOFF PASS (27 passed); top routed with 0 violations in 1 h 56 min, first sign-off FAIL on port skew (two port registers at +51.6 and +49.5 ps against 47.15 ps) and on a pending row left over; repair stage redone at 940bf0e with clock-buffer Vt swaps for late port registers
@@ -368,7 +368,7 @@ produce the figure.
      - 0 (top, global route)
      - partition 0; top 0 router violations, drc passes
      - 17,995.8 and 104,211.7 um2 die
-     - clean_build.rst
+     - "Clean builds: make signoff from a fresh clone"
    * - handoff-fix-1
      - fulmar_em
      - scratch: hand-off sessions at SS, TT and FF on clean-2's final top with the clock tree paths written again from the clock latency report
@@ -378,7 +378,7 @@ produce the figure.
      - -
      - -
      - -
-     - clean_build.rst
+     - "Clean builds: make signoff from a fresh clone"
    * - top-eco-c2a, c2b
      - fulmar_em
      - scratch: the top's kit-update ECO on clean-2's top, held router; c2a stopped at 5 router violations in its seventh iteration, c2b ended by the kernel for memory at 10
@@ -388,7 +388,7 @@ produce the figure.
      - -
      - 5 and 10 router violations, not ended
      - -
-     - eco.rst
+     - "ECO runs"
 
    * - top-eco-c2c
      - fulmar_em
@@ -399,7 +399,7 @@ produce the figure.
      - -
      - 0 router violations; drc and lvs pass
      - -
-     - eco.rst
+     - "ECO runs"
 
    * - shard-eco-f1
      - fulmar_shard
@@ -410,7 +410,7 @@ produce the figure.
      - -
      - 0; no net routed again
      - -
-     - eco.rst
+     - "ECO runs"
 
    * - release-1a
      - both
@@ -421,7 +421,7 @@ produce the figure.
      - 0 (top)
      - -
      - -
-     - clean_build.rst
+     - "Clean builds: make signoff from a fresh clone"
    * - top-eco-f4
      - fulmar_em
      - scratch: the top's kit-update ECO at 50ced4c (Vt swaps by replace_cell, resized cells kept in place) on clean-2's top; signed off by hand: FAIL on slew at one pin, every other finished check passed
@@ -431,7 +431,7 @@ produce the figure.
      - -
      - 0 router violations; lvs and routing pass
      - -
-     - eco.rst
+     - "ECO runs"
    * - top-eco-h1
      - fulmar_em
      - scratch: the top's kit-update ECO at 014edc1 stopped before its detailed route; the moved driver's net got its buffer, no slew violator on the estimate
@@ -441,7 +441,7 @@ produce the figure.
      - -
      - -
      - -
-     - eco.rst
+     - "ECO runs"
    * - release-1b
      - both, both builds
      - ``make signoff SIGNOFF_ARGS=--release`` in release-1a's clone at 014edc1 to 9ccdfe3: SIGNOFF PASS on all four configurations with ``--release``; own checks pass but flat timing on the ECO build (-2.0 ps)
@@ -451,7 +451,7 @@ produce the figure.
      - -
      - 0 router violations; drc passes at all four
      - 104,211.7 um2 die
-     - clean_build.rst
+     - "Clean builds: make signoff from a fresh clone"
    * - top-eco-g1
      - fulmar_em
      - scratch: the top's kit-update ECO at 3358e7e (20 ps more setup uncertainty at the partitions' clock pins) on release-1b's signed-off top; SIGNOFF PASS (31 passed) by hand and flat timing PASS (+21 ps into the partitions)
@@ -461,4 +461,24 @@ produce the figure.
      - -
      - 0 router violations; drc passes
      - -
-     - eco.rst
+     - "ECO runs"
+   * - release-1c
+     - both, both builds
+     - release 1.0: ``make signoff SIGNOFF_ARGS=--release`` in the same clone at e92e588; SIGNOFF PASS on all four configurations with ``--release``, every own check passes on both builds; top ECO byte for byte top-eco-g1's
+     - +9.3 (partition), +13.0 (top); ECO +12.1 and +9.3; flat ECO +9 (+21 into the partitions)
+     - 0
+     - +8.4, +6.3; ECO +8.6, +10.0 (FF)
+     - -
+     - 0 router violations; drc passes at all four
+     - 104,211.7 um2 die
+     - "Clean builds: make signoff from a fresh clone"
+   * - release-1d
+     - both, both builds
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of e92e588 with an empty ``build/``; running when recorded (partition's detailed route byte for byte release-1c's)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - "Clean builds: make signoff from a fresh clone"

@@ -24,18 +24,20 @@ light grey.*
 
 ## Targets and results
 
-Release 1.0 is not yet declared. The release run release-1b (run record
-"Clean builds: make signoff from a fresh clone", section "Release run
-(release-1b)"), `make signoff SIGNOFF_ARGS=--release` in a fresh clone with
-an empty `build/`, ended at commit 9ccdfe3. It built both levels, the
-kit-update ECO of both levels and the hand-off views of both builds, and ran
-`signoff` with `--release` on all four configurations: each gave SIGNOFF
-PASS, with the locked limits and the record compared. Every script of the
-project's own passed on both builds but one: flat timing on the ECO build
-misses setup at SS by 2.0 ps on one path into a partition, which the ECO
-stage's own timing, with the partition's model, reads at +12.9 ps
-(`signoff/pending`). The table gives release-1b's figures. "Signed off" is
-the build from the frozen RTL and flow, "ECO" the build after the late kit
+Release 1.0 is declared at commit e92e588, on the release run release-1c
+(run record "Clean builds: make signoff from a fresh clone", section
+"Release run (release-1c): release 1.0"): `make signoff
+SIGNOFF_ARGS=--release` at that one commit, in a clone whose `build/` was
+empty at its first run (release-1a, 2acf7f3) and which each later run
+(release-1b, release-1c) brought up to date by make's content stamps. It
+signed off both levels, built the kit-update ECO of both levels and the
+hand-off views of both builds, and ran `signoff` with `--release` on all
+four configurations: each gave SIGNOFF PASS, with the locked limits and the
+record compared, and every script of the project's own passed on both
+builds. A run from a fresh clone of e92e588 with an empty `build/`
+(release-1d) was started beside it and had not ended when these figures
+were written. The table gives release-1c's figures. "Signed off" is the
+build from the frozen RTL and flow, "ECO" the build after the late kit
 update, judged with the updated kit (xp33 cells and SLVT clock gates
 banned, 12% more wire capacitance on M1 to M7). Bench, coverage and mutant
 figures are from the RTL, which the ECO does not change.
@@ -54,7 +56,7 @@ figures are from the RTL, which the ECO does not change.
 | Die area | at most 18,000 and 104,300 um2 | 17,996 um2 | 17,996 um2 (frozen) | 104,211.7 um2 | 104,211.7 um2 (frozen) | sign-off goals, frozen |
 | Partition utilization | 56% | 56.15% placed, 58.8% final | 58.8% | | | check_floorplan, sign-off placement |
 | Plain channels between partitions | at most 10 um | | | none (abutted) | none (frozen) | check_floorplan, frozen |
-| SLVT share | at most 25% | 0.1% (14 cells) | 0.3% (93 cells) | 0.0% (7 cells) | 0.2% (50 cells) | scripts/vt_share.tcl |
+| SLVT share | at most 25% | 0.1% (14 cells) | 0.3% (93 cells) | 0.0% (7 cells) | 0.2% (64 cells) | scripts/vt_share.tcl |
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | 0.39% | 0.39% | 0.75% | 0.75% | sign-off ir |
 | Power, workload (estimate) | | 33.2 mW | 33.2 mW | 166.7 mW | 166.9 mW | sign-off power |
 | Routing, DRC, LVS | clean | clean | clean | clean | clean | sign-off routing, drc, lvs |
@@ -62,58 +64,63 @@ figures are from the RTL, which the ECO does not change.
 | Cells, placed (no taps or fillers) | | 27,419 | 27,419 | 32,823 | 32,951 | sign-off placement |
 | Wire capacitance at SS | +12% on M1 to M7 after the update | 53.91 pF | 60.38 pF (+12.0%) | 127.05 pF | 142.32 pF (+12.0%) | sign-off parasitics |
 | Banned instances | 0 | 0 of 236,616 | 0 of 236,616 | 0 of 666,682 | 0 of 666,492 | eco/count_banned.tcl |
-| ECO changes (sign-off `frozen`) | outline, pins, ports, logic, placement held | | 114 resized, 0 added, 0 moved, 0 nets routed again | | 126 resized, 128 added, 0 moved, 361 nets routed again | sign-off frozen |
+| ECO changes (sign-off `frozen`) | outline, pins, ports, logic, placement held | | 114 resized, 0 added, 0 moved, 0 nets routed again | | 159 resized, 128 added, 0 moved, 361 nets routed again | sign-off frozen |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.5%, 99.3% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 29, 19 | sign-off mutants |
 | Scan shift through every chain | every flop shifts once | 4,809 in 2 chains | 4,809 in 2 chains | 24,656 in 9 chains | 24,656 in 9 chains | scripts/scan_shift_sim.sh |
 | Four-state reset, gate level | no control output unknown | pass | pass | pass | pass | tb/four_state/run_gates.sh |
-| Flat timing across the hierarchy | slack at least 0 | | | pass: setup +12.0 ps into the partitions, hold +6.3 ps (FF) | **fails**: setup -2.0 ps at SS into a partition (`signoff/pending`); hold +10.0 ps (FF) | scripts/flat_timing.sh |
+| Flat timing across the hierarchy | slack at least 0 | | | pass: setup +12.0 ps into the partitions, hold +6.3 ps (FF) | pass: setup +21 ps into the partitions (flat WNS +9 ps), hold +10.0 ps (FF) | scripts/flat_timing.sh |
 | Hand-off views | every view, self-check | 14 views, check passes | 14 views, check passes | 14 views, check passes | 14 views, check passes | scripts/check_handoff.py |
 
 ## Status
+
+Release 1.0 (commit e92e588, release run release-1c) closes both the
+signed-off build and the late kit update's ECO build.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
   cycle model, RTL of both levels at full size (`LANE_QUEUE_DEPTH` = 9);
 - the top-level testbench; lock, design, bench, coverage and mutants pass at
   both levels, and coverage runs in CI;
-- both levels from synthesis to GDS and their full sign-off from one `make
-  signoff` in a fresh clone: SIGNOFF PASS at both levels with `--release`
-  (release-1b), the databases byte for byte those of the clean builds
-  clean-1 and clean-2 (partition `final.odb` MD5 `1a427c37...`, top
-  `963a0bd6...`), and every own check on them: floorplan check, SLVT
-  share, scan shift simulation, four-state reset simulation on the RTL and
-  both final netlists, and flat timing across the hierarchy;
+- both levels from synthesis to GDS and their full sign-off by `make
+  signoff`: SIGNOFF PASS at both levels with `--release` (release-1c), the
+  databases byte for byte those of the clean builds clean-1 and clean-2
+  (partition `final.odb` MD5 `1a427c37...`, top `963a0bd6...`), and every
+  own check on them: floorplan check, SLVT share, scan shift simulation,
+  four-state reset simulation on the RTL and both final netlists, and flat
+  timing across the hierarchy;
 - the late kit update by script (`make kit-update`) and the count of banned
   instances (0 at both levels, before and after the ECO);
 - the kit-update ECO of both levels by make (`eco/kit_eco.tcl`, `make
   kit-eco-LEVEL`): SIGNOFF PASS with `--release` on the updated kit at both
-  levels with their `[frozen]` tables (release-1b), and the scan shift
-  simulation, the gate-level four-state run and the SLVT share on the ECO
-  build; the ECO record is the document "Kit-update ECO record";
+  levels with their `[frozen]` tables (release-1c), and every own check on
+  the ECO build: banned-instance counts, scan shift simulation, gate-level
+  four-state runs, SLVT share and flat timing; the ECO record is the
+  document "Kit-update ECO record";
 - hand-off views of both levels and both builds by make (`make handoff`,
-  document "Fulmar-EM integration notes"), written by release-1b and checked
-  by `scripts/check_handoff.py`.
+  document "Fulmar-EM integration notes"), written by release-1c and checked
+  by `scripts/check_handoff.py`;
+- `signoff/pending` is empty.
 
 Open:
-- flat timing on the ECO build: in release-1b, setup at SS -2.0 ps on
-  `u_route/request_key[107]_reg` to `u_shard1/g_lane[0].u_lane/input_key[107]_reg`
-  (`signoff/pending`). The top's ECO stage judges paths into the partitions
-  by the partitions' timing models, whose setup arcs carry no OCV derate on
-  the partition's own capture clock and data path; on this path the model
-  read +12.9 ps, above the stage's 12 ps aim. The stage now aims 20 ps
-  further on paths into the partitions (commit 3358e7e). With that, trial
-  top-eco-g1, run by hand on release-1b's signed-off top, gave `SIGNOFF
-  PASS fulmar_em_eco: 31 passed` and `flat_timing: PASS` (+21 ps into the
-  partitions, setup +9.3 ps and hold +10.0 ps as before). The ECO build by
-  `make` at this commit has not run, so release 1.0 waits for a release run
-  that includes it;
+- release-1d, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
+  e92e588 with an empty `build/`, had not ended when these figures were
+  written; release 1.0 rests on release-1c, whose build came from empty
+  over three runs of the same clone;
+- the top's ECO stage judges paths into the partitions by the partitions'
+  timing models, whose setup arcs carry no OCV derate inside the
+  partition; it holds those paths 20 ps tighter (48 ps of uncertainty at
+  the partitions' clock pins) instead, a margin that flat timing judges
+  (document "Kit-update ECO record", section "Paths into the partitions:
+  fix and trial");
 - the top's flow repair round aims its slew repair at the libraries'
   320 ps for every net, not at a partition pin's 150 ps (the placement
   stage's pin buffers meet that limit, and the signed-off top needed no
   round);
 - the top's detailed routing did not repeat at the same input and thread
-  count in clean-1 (clean-2 and release-1b gave the same database).
+  count in clean-1 (clean-2 and release-1b gave the same database);
+- power, IR drop and every path through a memory rest on the memories'
+  typical-only views, derated by 10%, and are estimates.
 
 ## Building and testing
 
@@ -145,7 +152,7 @@ exactly; `THREADS` sets only the checks' threads.
 
 `make final-LEVEL` stops at the GDS, `make picture-LEVEL` draws a level's
 layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
-`make handoff` writes the hand-off views of both levels (`doc/integration.rst`).
+`make handoff` writes the hand-off views of both levels (document "Fulmar-EM integration notes").
 `make kit-update` builds the late kit update under `build/kit_update`.
 In the clean build clean-2 the partition took 1 hour 44 minutes from
 synthesis to its views, with the top's synthesis and a CI run beside it, and
@@ -158,7 +165,10 @@ detailed routing, at the same thread count on an earlier placement, took
 kit-update ECO took 3 minutes at 3 threads (Vt swaps only), its views
 3 minutes and its sign-off 14 minutes at `-j 4`; the top's ECO took
 53 minutes at 12 threads (peak 25.2 GB) and its sign-off 28 minutes at
-`-j 8`; the ECO checks and both builds' hand-off views 28 minutes.
+`-j 8`; the ECO checks and both builds' hand-off views 28 minutes. Release
+run release-1c, whose signed-off builds were kept, took 2 hours 2 minutes:
+the sign-offs and checks of the signed-off build, the ECO of both levels
+(the top's 52 minutes), their sign-offs, checks and hand-off views.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
