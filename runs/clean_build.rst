@@ -628,8 +628,48 @@ Release run from empty (release-1d)
 ``make signoff SIGNOFF_ARGS=--release`` in a new clone of e92e588 beside the
 locked limits, with ``build/`` a link to an empty folder, from 04:45 on
 2026-12-26. Until 06:48 it ran at a lower priority (``nice`` 10) beside
-release-1c; the thread counts are pinned, so that changes its times only.
-The partition's detailed route gave release-1c's ``10_droute.odb`` byte for
-byte (MD5 ``b8ec7700...``). When this record was written the run was at the
-top's stages after the clock tree; its result is not part of release 1.0's
-figures.
+release-1c; the thread counts are pinned, so that changed its times only.
+Every database it reached is byte for byte release-1c's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - MD5
+     - Built by
+   * - partition ``10_droute.odb``
+     - ``b8ec7700...``
+     - 05:54
+   * - partition ``final.odb``
+     - ``1a427c37...``
+     - 06:33
+   * - partition ECO ``final.odb``
+     - ``d378bcfa...``
+     - 06:35
+   * - top ``9_groute.odb``
+     - ``23813bf1...``
+     - 06:58
+   * - top ``10_droute.odb``
+     - ``5a3359cb...``
+     - 08:44 (1 h 45 min at 12 threads, peak 21.2 GB)
+   * - top ``final.odb``
+     - ``963a0bd6...``
+     - 08:50
+   * - top ECO ``final.odb``
+     - ``e5a84d4c...``
+     - 09:39 (router's peak 24.7 GB)
+
+By 10:03 it had given::
+
+   SIGNOFF PASS fulmar_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fulmar_em: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fulmar_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and every own check of the signed-off build had passed (floorplan check of
+both levels, SLVT share 0.1% and 0.0%, scan shift at both levels,
+four-state runs on the RTL and both final netlists, ``flat_timing:
+PASS``). The top ECO's sign-off, the own checks of the ECO build and the
+hand-off views had not run when this record was written. The run stops
+with the session, and its stages keep their stamps, so ``make signoff
+SIGNOFF_ARGS=--release`` in the same clone goes on from the top ECO's
+sign-off. Until that run ends, release 1.0 rests on release-1c.

@@ -474,11 +474,11 @@ produce the figure.
      - "Clean builds: make signoff from a fresh clone"
    * - release-1d
      - both, both builds
-     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of e92e588 with an empty ``build/``; running when recorded (partition's detailed route byte for byte release-1c's)
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of e92e588 with an empty ``build/``, stopped with the session after the partition ECO's sign-off; every database byte for byte release-1c's, top ECO included; SIGNOFF PASS fulmar_shard, fulmar_em, fulmar_shard_eco and every own check of the signed-off build
+     - +9.3 (partition), +13.0 (top); ECO +12.1
+     - 0
+     - +8.4, +6.3; ECO +8.6 (FF)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0 router violations; drc passes at three configurations
+     - 104,211.7 um2 die
      - "Clean builds: make signoff from a fresh clone"

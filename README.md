@@ -35,8 +35,10 @@ hand-off views of both builds, and ran `signoff` with `--release` on all
 four configurations: each gave SIGNOFF PASS, with the locked limits and the
 record compared, and every script of the project's own passed on both
 builds. A run from a fresh clone of e92e588 with an empty `build/`
-(release-1d) was started beside it and had not ended when these figures
-were written. The table gives release-1c's figures. "Signed off" is the
+(release-1d) rebuilt every database byte for byte, the top's ECO included,
+and gave SIGNOFF PASS at three of the four configurations and every own
+check of the signed-off build before it stopped; the top ECO's sign-off,
+the ECO build's own checks and the hand-off views are still to run there. The table gives release-1c's figures. "Signed off" is the
 build from the frozen RTL and flow, "ECO" the build after the late kit
 update, judged with the updated kit (xp33 cells and SLVT clock gates
 banned, 12% more wire capacitance on M1 to M7). Bench, coverage and mutant
@@ -104,8 +106,10 @@ Closed:
 
 Open:
 - release-1d, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
-  e92e588 with an empty `build/`, had not ended when these figures were
-  written; release 1.0 rests on release-1c, whose build came from empty
+  e92e588 with an empty `build/`, stopped after the partition ECO's
+  sign-off, with every database byte for byte release-1c's; the top ECO's
+  sign-off, the ECO build's own checks and its hand-off views remain to run
+  there, so release 1.0 rests on release-1c, whose build came from empty
   over three runs of the same clone;
 - the top's ECO stage judges paths into the partitions by the partitions'
   timing models, whose setup arcs carry no OCV derate inside the
