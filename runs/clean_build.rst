@@ -668,7 +668,7 @@ By 10:03 it had given::
 and every own check of the signed-off build had passed (floorplan check of
 both levels, SLVT share 0.1% and 0.0%, scan shift at both levels,
 four-state runs on the RTL and both final netlists, ``flat_timing:
-PASS``). The run was stopped at 10:05, during the top ECO's sign-off, so
+PASS``). The run was stopped at 10:03, during the top ECO's sign-off, so
 that this record could land within the session. The top ECO's sign-off,
 the own checks of the ECO build and the hand-off views have not run from
 this build. Its stages keep their stamps, so ``make signoff
