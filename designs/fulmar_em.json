@@ -23,7 +23,8 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=latency", "+test=insert", "+test=race", "+test=backpressure",
-                 "+test=registers", "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=parity"]
+                 "+test=registers", "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=parity",
+                 "+test=lane_turn"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fulmar_model_pkg.sv",

@@ -20,7 +20,7 @@
     "seconds": 20,
     "instance": "dut.u_shard0",
     "plusargs": ["+test=workload", "+test=latency", "+test=insert", "+test=race", "+test=backpressure", "+test=registers",
-                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=parity"]
+                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=parity", "+test=lane_turn"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fulmar_model_pkg.sv",

@@ -2,7 +2,8 @@
 // hash register when the lane queue it targets has a credit and the port's
 // landing pool has a free place; both are taken at launch. The two ports of a
 // lane share each lane's counter: they both launch only while two or more
-// credits are left, and take turns for the last one. Flags of one and of two
+// credits are left, and take turns for the last one; the turn passes only
+// when the last credit is taken. Flags of one and of two
 // or more credits, and of a free place, are registered beside the counters to
 // keep the decision shallow.
 module fulmar_route
@@ -68,7 +69,7 @@ module fulmar_route
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         odd_turn[l] <= 1'b0;
-      end else if (conflict) begin
+      end else if (conflict & credit_left[hashed_shard[EVEN]][l]) begin
         odd_turn[l] <= !odd_turn[l];
       end
     end

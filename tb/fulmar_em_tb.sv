@@ -1113,6 +1113,7 @@ module fulmar_em_tb;
         "reset_cfg": test_reset_cfg();
         "reset_both": test_reset_both();
         "parity": test_parity();
+        "lane_turn": test_lane_turn();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -1464,6 +1465,60 @@ module fulmar_em_tb;
       end
       drain("both lanes on one key bank");
       key_source = SOURCE_UNIFORM;
+    endtask
+
+    // All four ports look up one key, so both lanes of its shard read one key
+    // bank and each gets a credit back only every other cycle. Both ports of a
+    // lane then meet at the last credit nearly every time, and each must still
+    // get its turn.
+    task test_lane_turn();
+      logic [103:0] key;
+      longint start_taken [4];
+      longint start_answered [4];
+      logic presented [4];
+      int window;
+      start_run();
+      key = random_key();
+      insert_expect(key, OK, "insert of the key shared by all ports");
+
+      // every port on the one key, responses always taken
+      focus_keys.delete();
+      focus_keys.push_back(key);
+      key_source = SOURCE_FOCUS;
+      set_traffic(100, 100);
+      wait_cycles(200);
+
+      // requests taken and answered per port
+      window = 2000;
+      for (int p = 0; p < 4; p++) begin
+        start_taken[p] = accepted_total[p];
+        start_answered[p] = response_total[p];
+        presented[p] = 1'b1;
+      end
+      for (int i = 0; i < window; i++) begin
+        @(posedge core_clk);
+        for (int p = 0; p < 4; p++) begin
+          if (req_valid[p] !== 1'b1 || req_key[p] !== key || rsp_ready[p] !== 1'b1) presented[p] = 1'b0;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        real taken_rate;
+        real answered_rate;
+        taken_rate = real'(accepted_total[p] - start_taken[p]) / window;
+        answered_rate = real'(response_total[p] - start_answered[p]) / window;
+        $display("port %0d on one key: %0.3f requests taken and %0.3f responses per cycle", p, taken_rate,
+                 answered_rate);
+        if (!presented[p]) fail($sformatf("port %0d did not present the shared key in every cycle", p));
+        if (taken_rate < 0.2) fail($sformatf("port %0d took only %0.3f requests per cycle on a shared lane", p, taken_rate));
+        if (answered_rate < 0.2) begin
+          fail($sformatf("port %0d returned only %0.3f responses per cycle while its requests went on", p,
+                         answered_rate));
+        end
+      end
+
+      drain("one key on four ports");
+      key_source = SOURCE_UNIFORM;
+      check_counters("lane turn");
     endtask
 
     // every register, back-to-back accesses, accesses during a command
