@@ -110,7 +110,9 @@ gets exactly one response on the same port, with its tag. Responses of one port
 may come back in any order, so the tag is the only link between a request and
 its response. Without contention the response is valid 12 cycles after the
 edge that took the request (the first edge at which ``lkp_rsp_valid`` is seen
-high is 12 edges later).
+high is 12 edges later). At ``LANE_QUEUE_DEPTH`` 4 a lane cannot take a
+request in every cycle, and a port at full rate into one lane sees up to 14.
+A request may be withdrawn or changed until it is taken.
 
 ``lkp_req_ready`` is low from the seventh ``core_clk`` edge of a core reset,
 when the synchronized reset has reached the ports, until table initialization
@@ -134,9 +136,12 @@ request may be raised once ``csr_ack`` is low. Read data is valid while
 ``csr_ack`` is high, and a write is acknowledged with read data 0. A write of
 a read-only register is acknowledged and does nothing. A read of an address with no register returns 0.
 
-A transfer to a core register takes about 3 ``cfg_clk`` cycles plus 6
-``core_clk`` cycles from ``csr_req`` to ``csr_ack``. It waits while the core is
-in reset or initializing. A transfer that a core reset cuts is acknowledged
+A transfer to a core register takes at most 5 ``cfg_clk`` cycles from the
+edge that raises ``csr_req`` to the edge that raises ``csr_ack`` while the
+core is ready, a request raised at the first edge after initialization ends
+included. It waits while the core is in reset or initializing, and is then
+acknowledged at most 5 cycles after the first ``cfg_clk`` edge at which the
+core is ready. A transfer that a core reset cuts is acknowledged
 with read data 0, has no effect, and counts in ``ABORTS``. A request that is
 already high when a cfg reset takes effect, and held through it, is
 acknowledged after the reset without an access and counts in ``ABORTS``. A
@@ -145,7 +150,7 @@ request raised during a cfg reset is served once the reset ends.
 Registers
 =========
 
-Addresses are byte addresses. Fields not listed read 0.
+Addresses are byte addresses. Fields not listed read 0 and ignore writes.
 
 cfg_clk registers
 -----------------
@@ -168,7 +173,7 @@ cfg_clk registers
    * - ``0xF08``
      - ``CORE_STATE``
      - read
-     - 0: the core is ready (synchronized copy of the ready level)
+     - 0: the core is ready (synchronized copy of the ready level); follows the core's ready level within 3 ``cfg_clk`` cycles
 
 core_clk registers
 ------------------
@@ -183,7 +188,7 @@ core_clk registers
    * - ``0x000``
      - ``STATUS``
      - read, write 1 to clear bit 2
-     - 0 ready; 1 busy (a command runs); 2 rejected (a command was written while another ran)
+     - 0 ready: the core is out of reset and initialized (reads 1 whenever a read completes); 1 busy (a command runs); 2 rejected (a command was written while another ran)
    * - ``0x010``
      - ``KEY0``
      - read and write
@@ -210,16 +215,16 @@ core_clk registers
      - 4:0 staging mask: ``KEY0`` to ``KEY3``, ``ACTION``
    * - ``0x030``
      - ``COMMAND``
-     - write
-     - 1:0 operation (1 insert, 2 delete, 3 clear bucket; 0 does nothing); 5:4 shard and 15:8 bucket, for a clear only
+     - write; reads 0
+     - 1:0 operation (1 insert, 2 delete, 3 clear bucket; 0 does nothing, and is not rejected while a command runs); 5:4 shard and 15:8 bucket, for a clear only
    * - ``0x034``
      - ``RESULT``
      - read
-     - 2:0 status; 3 done; 5:4 shard; 15:8 bucket; 17:16 slot; 31:24 seed of the bucket afterwards
+     - 2:0 status; 3 done; 5:4 shard; 15:8 bucket; 17:16 slot of the key word that the command read or wrote, else 0 (an insert that ends ``OK`` gives the new member's slot, a command that found a member with the key's member hash gives that member's slot, and a clear gives 0); 31:24 seed of the bucket afterwards, and for ``PARITY`` the seed field of the failing shadow entry
    * - ``0x038``
      - ``LAST_CYCLES``
      - read
-     - 15:0 core cycles of the last command, from its acceptance to its commit or status
+     - 15:0 core cycles of the last command, from its acceptance to its commit or status; 0 after a core reset and after ``INCOMPLETE``
    * - ``0x040``
      - ``PARITY_ERRORS``
      - read, any write clears
@@ -231,7 +236,7 @@ core_clk registers
    * - ``0x048``
      - ``INJECT``
      - read and write
-     - 0 key word of the next insert; 1 bucket word of the next table write; 2 next shadow write; each bit clears when used
+     - 0 key word of the next insert; 1 bucket word of the next insert or delete that writes one, and a clear leaves it set; 2 next shadow write; each bit clears when used
    * - ``0x050``
      - ``LOOKUPS``
      - read, any write clears
@@ -272,8 +277,8 @@ Command statuses in ``RESULT``:
 
 ``RESULT.done`` is 0 from the acceptance of a command to its status, and after a
 core reset until the first command ends. ``RESULT`` keeps the fields of the last
-command that ended. ``INCOMPLETE`` commands end at once and report no shard or
-bucket.
+command that ended. ``INCOMPLETE`` commands end at once and report shard,
+bucket, slot and seed 0.
 
 Requests that meet
 ==================
@@ -299,6 +304,12 @@ Requests that meet
      - Served normally. One whose request was already high when the reset took effect, and held since, ends with an abort, without an access.
    * - Lookups during an insert
      - Served; they only delay the commit's drain by up to the 5 cycles from bucket read to key read.
+   * - A read or clear of ``PARITY_ERRORS`` or ``LOOKUPS`` while lookups are in flight
+     - Whether each lookup counts before or after it is free.
+   * - A register request lowered during a cfg reset
+     - No acknowledge and no count in ``ABORTS``. It may have taken effect.
+   * - An ``INJECT`` write while a command runs
+     - The running command may use the bits written or clear them unused. Write ``INJECT`` while ``STATUS.busy`` is 0.
 
 Partition ports
 ===============

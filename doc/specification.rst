@@ -470,7 +470,8 @@ free slot may hold any value. A missed lookup returns action 0.
 The ``INJECT`` register flips one bit in the next write of a table, for test.
 Bit 0 flips key bit 0 of the key word that the next insert writes, after its
 parity is computed, so the stored key neither matches nor passes parity. Bit 1
-flips the parity bit of the next bucket word that a command writes. Bit 2
+flips the parity bit of the next bucket word that an insert or a delete
+writes. A clear writes a good empty word and leaves the bit set. Bit 2
 flips the parity bit of the next shadow word written. Words that a commit
 moves to another slot keep their stored value and parity unchanged.
 
@@ -949,3 +950,15 @@ Changes after the freeze, each with the report that asked for it:
   can read high before the reset has reached the queue. The change is in
   simulation code only; the partition's synthesized netlist is unchanged
   byte for byte.
+
+- commit b79362f, ``rtl/fulmar_csr_cfg.sv``: a write is acknowledged with
+  read data 0. The top's gate-level four-state run on the netlist of
+  top-route-5 had failed with 12 unknown samples, all ``csr_rdata`` while
+  ``csr_ack`` was high on the register writes before the first read of a
+  ``core_clk`` register. The cfg side had loaded ``csr_rdata`` from the
+  core's read-data holding register at the end of every crossing, writes
+  included, and that register has no reset and loads only on a read.
+- commit 012901f, ``rtl/fulmar_route.sv``: a lane's turn for its last
+  credit passes only in a cycle in which that credit is taken. With all
+  four ports on one key, the testbench's test ``lane_turn`` found ports 1
+  and 2 taking no lookups while ports 0 and 3 took 0.5 per cycle each.
