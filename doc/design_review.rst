@@ -88,14 +88,14 @@ Findings
        acknowledge is crossing, and the cfg side completes a read with 0.
      - high
      - The holding register has no reset and loads only on a read.
-     - ``test=resets`` (a core reset in each cycle of a register read).
+     - ``test=reset_core`` (a core reset in each cycle of a register read).
    * - DR-08
      - A core reset between staging writes lets a key nobody wrote be
        inserted.
      - high
      - A staging mask; a command with an incomplete mask returns
        ``INCOMPLETE``.
-     - ``test=resets`` (reset between staging writes, then the partial key
+     - ``test=reset_core`` (reset between staging writes, then the partial key
        must miss).
    * - DR-09
      - Counted at the ports, the register crossing adds about 12 core cycles
@@ -145,7 +145,7 @@ Findings
      - Accepted commands work on a copy of key and action; a command written
        during a run is acknowledged, changes nothing and sets
        ``STATUS.rejected``.
-     - ``test=regs`` (staging and a command during a running insert).
+     - ``test=registers`` (staging and a command during a running insert).
    * - R2-2
      - A request held across a cfg reset is either executed twice or never
        acknowledged.
@@ -153,15 +153,15 @@ Findings
      - A register without reset follows ``csr_req`` through the reset; such a
        request is acknowledged after the reset without crossing and counted
        as aborted.
-     - ``test=resets`` (an insert command held across a cfg reset).
+     - ``test=reset_cfg`` (an insert command held across a cfg reset).
    * - R2-3
      - A table clear started at the top while a partition's input registers
        are still in reset leaves bucket 0 uncleared.
      - medium
      - Each partition clears its own tables once its own registered reset
        has risen, and reports the end.
-     - ``test=resets`` (old keys in buckets 0 to 3 of every shard miss after
-       a core reset).
+     - ``test=reset_core`` and ``test=reset_both`` (old keys in buckets 0 to 3
+       of every shard miss after a core reset).
    * - R2-4
      - A key with one flipped stored bit can be neither deleted nor inserted
        again.

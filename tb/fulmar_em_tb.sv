@@ -1265,6 +1265,9 @@ module fulmar_em_tb;
       check_keys(members, "after a clear");
       measured_insert(members[3], 20'($urandom), "insert into a cleared bucket", expected);
 
+      // key word reads from every key bank
+      read_every_bank();
+
       // ordinary inserts
       for (int i = 0; i < 12; i++) begin
         measured_insert(random_key(), 20'($urandom), $sformatf("random insert %0d", i), expected);
@@ -1273,6 +1276,50 @@ module fulmar_em_tb;
       $display("FIGURE insert_commit_cycles %0d", insert_commit_max);
       if (insert_commit_max > 300) fail($sformatf("insert to commit %0d cycles, above 300", insert_commit_max));
       check_counters("insert");
+    endtask
+
+    // A full bucket has a member in each slot, and slot j is key bank j. A
+    // duplicate insert and a delete of every member therefore make each bank
+    // of each shard serve both kinds of single key word read.
+    task read_every_bank();
+      outcome_t expected;
+      for (int s = 0; s < 4; s++) begin
+        logic [1:0] shard;
+        logic [7:0] bucket;
+        logic [103:0] members [$];
+        int attempts;
+        shard = 2'(s);
+        bucket = 8'(200 + s);
+        clear_bucket(shard, bucket);
+
+        // fill the bucket
+        members.delete();
+        attempts = 0;
+        while (members.size() < 4 && attempts < 40) begin
+          logic [103:0] key;
+          key = key_in_bucket(shard, bucket, 24'($urandom));
+          expected = try_insert(key);
+          if (expected.status == OK) begin
+            insert_expect(key, OK, $sformatf("member %0d of shard %0d bucket %0d", members.size(), s, bucket));
+            members.push_back(key);
+          end
+          attempts++;
+        end
+        if (members.size() < 4) begin
+          fail($sformatf("shard %0d bucket %0d: only %0d members placed", s, bucket, members.size()));
+          continue;
+        end
+
+        // read each slot for a duplicate check, then for a delete
+        for (int i = 0; i < 4; i++) begin
+          insert_expect(members[i], DUPLICATE, $sformatf("duplicate of member %0d in shard %0d", i, s));
+        end
+        for (int i = 0; i < 4; i++) begin
+          delete_key(members[i], expected);
+          if (expected.status != OK) fail($sformatf("delete of member %0d in shard %0d: model disagrees", i, s));
+        end
+        check_bucket(shard, bucket, $sformatf("after emptying shard %0d bucket %0d", s, bucket));
+      end
     endtask
 
     // lookups of a bucket while it is rebuilt see the whole old or the whole new bucket
