@@ -9,7 +9,7 @@ stands, by the top-level testbench, as ``dut.u_shard0`` to ``dut.u_shard3``.
 Bench
 =====
 
-All ten runs pass at both levels, in 3.7 s of simulation in all.
+All eleven runs pass at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,22 @@ The insert figure is measured from the ports: from the ``cfg_clk`` edge that
 samples the command write to the commit, which the bench locates between the
 bucket reads of the last lookup that missed the new key and the first that hit
 it. It is an upper bound, about one cycle pessimistic.
+
+The run ``test=lane_turn`` holds all four ports on one key for 2,000 cycles.
+Both lanes of its shard then read one key bank, whose round-robin grant
+returns each lane a credit every other cycle, so the two ports of a lane
+meet at the last credit nearly every time. The route stage used to pass a
+lane's turn on in every cycle in which both ports wanted the shard with
+fewer than two credits, cycles with none included, and every returned
+credit then found the same turn::
+
+   port 0 on one key: 0.500 requests taken and 0.500 responses per cycle
+   port 1 on one key: 0.000 requests taken and 0.000 responses per cycle
+   BENCH FAIL port 1 took only 0.000 requests per cycle on a shared lane (cycle 3060, 2886.052 ns)
+
+With the turn passed only when the last credit is taken (commit 012901f)
+every port takes and is answered 0.250 lookups per cycle, at seeds 1 to 7,
+and the sustained rate and latency above do not change.
 
 The RTL as Yosys reads it
 =========================
@@ -90,10 +106,17 @@ Mutants
      - 29 of 30
      - 19 of 20
 
-Three bench changes caught survivors of earlier draws: bursts in which one
+Four bench changes caught survivors of earlier draws: bursts in which one
 port receives results from all four shards in one cycle, lookups of a damaged
-bucket on all four ports so that both lanes see it, and a check that each lane
-gets at least 0.45 key-bank reads per cycle when both want the same bank.
+bucket on all four ports so that both lanes see it, a check that each lane
+gets at least 0.45 key-bank reads per cycle when both want the same bank,
+and a full bucket in every shard whose members are each inserted again and
+deleted, so that every key bank serves both single key-word reads. The last
+came with the route stage's change, whose draw at the top left shard 2's
+key bank 2 without its chip enable on those reads, and no run had read
+that bank that way::
+
+   BENCH FAIL insert abc055b156d01ef56e0ffd6e57: RESULT 0e02ca2a (UNSOLVABLE shard 2 bucket 202 slot 2 seed 14), expected DUPLICATE shard 2 bucket 202 slot 0 seed 14
 
 The survivors left change nothing that the ports can show:
 
