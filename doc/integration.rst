@@ -125,6 +125,47 @@ The memories have a typical-corner Liberty only. Both levels time them at
 every corner with a 10% derate, so every path through a memory, and every
 figure in the models that rests on one, is an estimate.
 
+The models carry no OCV derate. The hand-off sessions write them with the
+derates off, and the clock tree arcs with them. The block's own sign-off
+derates cell and net delays by 5% (10% on the memories), late on the
+launching side and early on the capturing side, so every arc of a model is
+optimistic by 5% of the clock latency inside it plus 5% of its data path.
+The chip must add that at each corner, as a derate on the arcs or as
+margin. The clock part alone, 5% of the mean register latency in `Clock
+latency`_, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``fulmar_shard``
+     - ``core_clk``
+     - 12.3
+     - 9.4
+     - 7.6
+   * - ``fulmar_em``
+     - ``core_clk``
+     - 26.7
+     - 20.6
+     - 17.1
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - 8.4
+     - 6.4
+     - 5.3
+
+Each setup, hold and clock-to-output arc needs its own data part on top of
+this. On the path into the partition that the document
+"Kit-update ECO record" follows (section "Paths into the partitions: fix
+and trial"), the partition's model gave +12.9 ps where flat timing, derated
+as the sign-off derates, gave -2.0 ps: 5% of 219.7 ps of capture clock and
+149.3 ps of data. For the ECO build's models, take 5% of the ECO build's
+latencies (second table below).
+
 Clock latency
 =============
 
