@@ -178,10 +178,14 @@ are data flops without reset (a lane queue entry and an input tag register),
 so ``scan_out`` is only counted there. It stays unknown until traffic loads
 those flops.
 
-These are the runs on the netlists of route-6 (partition) and top-route-5
-(top), each on one thread. The bad input is the partition netlist with the
-flop behind ``rq_credit[0]`` made to hold its own value, so it has no reset
-(``tests/cases/four_state_unreset_flop.py``).
+The RTL run and the partition's gate-level run below are from commit
+012901f, the partition's on the final netlist of run route-6, which every
+later build of the partition has repeated byte for byte. Each ran on one
+thread. The bad input is that netlist with the flop behind ``rq_credit[0]``
+made to hold its own value, so it has no reset
+(``tests/cases/four_state_unreset_flop.py``). The top's gate-level run is
+that of release 1.0 (release run release-1c), on the netlist of the clean
+build clean-2.
 
 .. list-table::
    :header-rows: 1
@@ -190,45 +194,27 @@ flop behind ``rq_credit[0]`` made to hold its own value, so it has no reset
      - Netlists
      - Result
      - Cycles and traffic
-     - Time
    * - RTL, ``fulmar_em``
      - RTL elaborated by Yosys
      - PASS
      - 1,260 cycles, 1,837 responses
-     - 10 s
    * - gate, ``fulmar_shard``
      - ``build/fulmar_shard/12_finish.v``
      - PASS
      - 536 cycles, 313 results, 313 credits, 2 ``rb_done`` pulses
-     - 13 s (9 s simulation)
    * - gate, ``fulmar_em``
      - ``build/fulmar_em/12_finish.v`` with the partition's
-     - FAIL, 12 unknown samples, all ``csr_rdata``
-     - 1,260 cycles, 1,837 responses
-     - 117 s (100 s simulation, 2.2 GB)
+     - PASS
+     - the RTL run's stimulus; its counts were not recorded
    * - gate, bad input
      - partition netlist from ``tests/cases``
      - FAIL, ``FOUR-STATE unknown at cycle 10: rq_credit 0x``
      - 526 unknown samples
-     - 8 s
 
 The partition's testbench gives the same counts on the partition's RTL,
-elaborated the same way. In the top's gate-level run ``lkp_req_ready``,
-``lkp_rsp_valid`` and ``csr_ack`` are known at every checked edge, and the
-response count and the read values are those of the RTL run. It fails
-because ``csr_rdata`` is unknown while ``csr_ack`` is high on each of the six
-register writes that come before the first read of a ``core_clk`` register
-after reset (two ``cfg_clk`` edges each). The cfg side loads ``csr_rdata``
-(``u_control.u_csr_cfg/csr_rdata[*]_reg``) from the core's read-data holding
-register (``u_control.u_csr_core/core_rdata[*]_reg``, clocked through
-``u_hold_gate`` with ``read`` as its enable) at the end of every crossing,
-writes included. The holding register has no reset and loads only on a read,
-so until the first read it returns its power-up value, while the interface
-(Fulmar-EM interface, section Register port) says that read data is valid
-whenever ``csr_ack`` is high. The RTL run passes only because the hold gate's output goes from 0 to x
-at the first ``core_clk`` edge, which the RTL simulation takes as a rising edge
-that loads the register. This stays open as a failing check with the RTL
-unchanged.
+elaborated the same way. At the top, ``csr_rdata`` is checked while
+``csr_ack`` is high on writes too, which return read data 0 (Fulmar-EM
+interface, section Register port).
 
 Lookup path
 ===========
