@@ -674,3 +674,64 @@ the own checks of the ECO build and the hand-off views have not run from
 this build. Its stages keep their stamps, so ``make signoff
 SIGNOFF_ARGS=--release`` in the same clone goes on from the top ECO's
 sign-off. Until that run ends, release 1.0 rests on release-1c.
+
+Release run from empty with the route stage's change (release-2)
+=================================================================
+
+The route stage's change (commit 012901f: a lane's turn for its last credit
+passes only when that credit is taken) is in the top's RTL only, so the top
+is laid out again from synthesis; the partition's RTL, flow and views are
+unchanged. The machine's build folder was empty, so the run started from
+nothing, on 2026-12-26 from 15:03 (UTC), in the main working tree beside
+the locked limits. It ran the targets of ``make signoff
+SIGNOFF_ARGS=--release`` step by step, with steps that share no input run
+side by side. The testbench reached its present content (58a6800) before
+the first sign-off started at 16:27; the later commits change documents and
+run records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database or step
+     - Result
+     - Done
+   * - partition ``10_droute.odb``
+     - ``b8ec7700...``, release 1.0's byte for byte
+     - 15:55
+   * - partition ``final.odb`` and views
+     - ``1a427c37...``, release 1.0's byte for byte
+     - 16:27
+   * - partition ECO ``final.odb``
+     - ``d378bcfa...``, release 1.0's byte for byte
+     - 16:30
+   * - partition sign-off, ``--release``
+     - ``SIGNOFF PASS fulmar_shard: 29 passed``
+     - 16:36
+   * - partition ECO sign-off, ``--release``
+     - ``SIGNOFF PASS fulmar_shard_eco: 30 passed``
+     - 16:51
+   * - top synthesis
+     - 23,743 cells (release 1.0: 23,823)
+     - 15:06
+   * - top ``9_groute.odb``
+     - no overflow; setup +27.6 ps, hold +10.0 ps after four repair rounds, one slew violation left to the later stages
+     - 17:02
+   * - top ``10_droute.odb``
+     - 0 violations after 13 iterations (29 left from the 8th to the 10th), 2 h 47 min at 12 threads, peak 22.2 GB
+     - 19:51
+
+Both partition sign-offs compared the locked limits and the record, and the
+partition's figures are release 1.0's. The top's detailed routing took
+50 minutes longer than clean-2's, in stubborn-tile iterations on a few
+dozen violations.
+
+The top's repair stage found the routed database 26.9 ps short of setup at
+SS (TNS -53.3 ps, hold +1.9 ps at FF); its Vt swaps (5 on 3 paths) brought
+that to -12.6 ps on one endpoint, and it then ran one round of sizing and
+routing again with every untouched net held (100 instances new, resized or
+moved; 231 nets routed again, 33,996 held). Clean-2's top had needed no
+round::
+
+   routed, extracted: setup -26.9 ps (TNS -53.3) at slow, hold 1.9 ps at fast with scan_en free, 0 slew violations
+   after the Vt swaps: setup -12.6 ps (TNS -12.6) at slow, hold 1.9 ps at fast with scan_en free, 0 slew violations
+   eco round 1: 100 instances new, resized or moved, 33138 held in place; 231 nets routed again

@@ -24,6 +24,24 @@ light grey.*
 
 ## Targets and results
 
+The RTL at the head of `main` differs from release 1.0 in the route stage
+only: a lane's turn for its last credit now passes only when that credit is
+taken (commit 012901f), so the two ports of a lane share it also when both
+lanes of a shard wait on one key bank (testbench test `lane_turn`). The
+head is not signed off at the top yet. Its release run release-2 (run
+record "Clean builds: make signoff from a fresh clone", last section)
+rebuilt the partition from empty byte for byte release 1.0's and gave
+SIGNOFF PASS with `--release` on `fulmar_shard` (29 passed) and
+`fulmar_shard_eco` (30 passed), and laid the top out again through
+detailed routing (0 violations); the top's repair stage, its sign-off, its
+kit-update ECO and that ECO's sign-off, the own checks of the new top and
+the hand-off views had not finished when the run was stopped. Every figure
+of the top in the table below is therefore release 1.0's, from the RTL
+before the change; the bench, coverage and mutant figures hold at the head
+too (release-2's partition sign-off, and the function checks of `make ci`
+at the head: top coverage 99.5% of lines and 99.3% of branches, mutants 29
+of 30 and 19 of 20).
+
 Release 1.0 is declared at commit e92e588, on the release run release-1c
 (run record "Clean builds: make signoff from a fresh clone", section
 "Release run (release-1c): release 1.0"): `make signoff
@@ -77,13 +95,18 @@ figures are from the RTL, which the ECO does not change.
 ## Status
 
 Release 1.0 (commit e92e588, release run release-1c) closes both the
-signed-off build and the late kit update's ECO build.
+signed-off build and the late kit update's ECO build. The head of `main`
+adds the route stage's change, whose top-level layout is not signed off
+yet.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
   cycle model, RTL of both levels at full size (`LANE_QUEUE_DEPTH` = 9);
-- the top-level testbench; lock, design, bench, coverage and mutants pass at
-  both levels, and coverage runs in CI;
+- the top-level testbench (eleven runs); lock, design, bench, coverage and
+  mutants pass at both levels at the head, and coverage runs in CI;
+- the partition at the head: its build from empty is release 1.0's byte for
+  byte, and its signed-off and ECO builds give SIGNOFF PASS with `--release`
+  (release-2);
 - both levels from synthesis to GDS and their full sign-off by `make
   signoff`: SIGNOFF PASS at both levels with `--release` (release-1c), the
   databases byte for byte those of the clean builds clean-1 and clean-2
@@ -105,12 +128,22 @@ Closed:
 - `signoff/pending` is empty.
 
 Open:
-- release-1d, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
-  e92e588 with an empty `build/`, stopped after the partition ECO's
-  sign-off, with every database byte for byte release-1c's; the top ECO's
-  sign-off, the ECO build's own checks and its hand-off views remain to run
-  there, so release 1.0 rests on release-1c, whose build came from empty
-  over three runs of the same clone;
+- the top at the head (release-2): its repair stage, `SIGNOFF PASS` with
+  `--release` on `fulmar_em` and `fulmar_em_eco`, the own checks of both
+  builds (floorplan, SLVT share, scan shift, gate-level four-state runs,
+  flat timing) and the hand-off views of both builds; `make signoff
+  SIGNOFF_ARGS=--release` goes on from the stage after the top's detailed
+  routing, which its stamps keep;
+- release 1.0 rests on release-1c, whose build came from empty over three
+  runs of the same clone; the single run from empty at e92e588 (release-1d)
+  was stopped before the top ECO's sign-off;
+- the reference model leaves `INJECT` bit 2 set across a clear, while the
+  RTL, as the specification says, spends it on the clear's shadow write; no
+  test writes bit 2 before a clear, so the bench does not see the
+  difference;
+- test `lane_turn` holds each port to 0.2 lookups per cycle against a fair
+  0.25, so a port may stall for about 400 of its 2,000 cycles and pass; it
+  covers the last-credit turn on one key bank only;
 - the top's ECO stage judges paths into the partitions by the partitions'
   timing models, whose setup arcs carry no OCV derate inside the
   partition; it holds those paths 20 ps tighter (48 ps of uncertainty at
@@ -172,7 +205,12 @@ kit-update ECO took 3 minutes at 3 threads (Vt swaps only), its views
 `-j 8`; the ECO checks and both builds' hand-off views 28 minutes. Release
 run release-1c, whose signed-off builds were kept, took 2 hours 2 minutes:
 the sign-offs and checks of the signed-off build, the ECO of both levels
-(the top's 52 minutes), their sign-offs, checks and hand-off views.
+(the top's 52 minutes), their sign-offs, checks and hand-off views. In
+release-2, from an empty `build/`, the partition took 1 hour 24 minutes
+from synthesis to its views, and its two sign-offs 9 and 14 minutes
+beside the top's stages; the top took 35 minutes from its floorplan to the
+end of global routing and 2 hours 49 minutes of detailed routing at 12
+threads (peak 22.2 GB).
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
@@ -189,7 +227,7 @@ KLayout and Python 3.
 | `model/` | SystemVerilog reference model, cycle model, hash-row generator |
 | `constraints/` | SDC of each level in `func` and `shift` |
 | `flow/` | synthesis script and the OpenROAD stages of each level |
-| `eco/` | the late kit update: the updated kit by script, the banned-cell count and the ECO scripts |
+| `eco/` | the late kit update: the updated kit by script, the banned-cell count and the ECO script; outside the build and CI, the scratch scripts `scratch_top_round.tcl` and `scratch_round_timing.tcl`, which ran on run top-route-5's routed top at commit c8abb7b, and `show_capacitance.tcl`, which ran on the signed-off partition at commit aef7ebb |
 | `mk/` | make rules for the hand-off views and the ECO build, included by the Makefile |
 | `scripts/` | the project's own checks (floorplan, SLVT share, scan shift simulation, flat timing, hand-off views) and the pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
