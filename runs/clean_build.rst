@@ -735,3 +735,17 @@ round::
    routed, extracted: setup -26.9 ps (TNS -53.3) at slow, hold 1.9 ps at fast with scan_en free, 0 slew violations
    after the Vt swaps: setup -12.6 ps (TNS -12.6) at slow, hold 1.9 ps at fast with scan_en free, 0 slew violations
    eco round 1: 100 instances new, resized or moved, 33138 held in place; 231 nets routed again
+   round 1: 33996 held wires kept exactly
+   detailed route: 0 violations
+   round 1, extracted: setup 0.3 ps (TNS 0.0) at slow, hold 8.5 ps at fast with scan_en free, 0 slew violations
+
+The top's ``final.odb`` (``3ca6d418...`` for its repair stage's database)
+and GDS were written at 20:39, and ``make picture-fulmar_em`` drew it
+(``doc/images/fulmar_em_release2_routed.png``). The top's sign-off with
+``--release`` and its kit-update ECO then started side by side. The run
+was stopped with the session at about 20:55, before either ended, so the
+top at the head has no sign-off verdict yet; its stages keep their stamps.
+Not run from this build: the top's sign-off and kit-update ECO, the ECO's
+sign-off, the own checks of the new top (floorplan check, SLVT share, scan
+shift, gate-level four-state run, flat timing) and of its ECO build, and
+the hand-off views of both builds.

@@ -484,10 +484,10 @@ produce the figure.
      - "Clean builds: make signoff from a fresh clone"
    * - release-2
      - both, both builds
-     - the targets of ``make signoff SIGNOFF_ARGS=--release`` from an empty build with the route stage's change (012901f, top only); partition databases byte for byte release 1.0's, SIGNOFF PASS fulmar_shard and fulmar_shard_eco with ``--release``; top laid out again, detailed routing with 0 violations; stopped in the top's repair stage
-     - +9.3 (partition); top +27.6 at global routing, -26.9 routed before repair
+     - the targets of ``make signoff SIGNOFF_ARGS=--release`` from an empty build with the route stage's change (012901f, top only); partition databases byte for byte release 1.0's, SIGNOFF PASS fulmar_shard and fulmar_shard_eco with ``--release``; top laid out again, detailed routing with 0 violations, repair stage's one round to setup +0.3 ps and hold +8.5 ps (extracted); stopped with the session during the top's sign-off and kit-update ECO
+     - +9.3 (partition); top +27.6 at global routing, -26.9 routed, +0.3 after repair
      - 0 (partition); -53.3 routed before repair
-     - +8.4 (partition); top +10.0 at global routing, +1.9 routed
+     - +8.4 (partition); top +10.0 at global routing, +8.5 after repair
      - 0
      - 0 router violations at both levels
      - 104,211.7 um2 die

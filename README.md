@@ -32,10 +32,13 @@ head is not signed off at the top yet. Its release run release-2 (run
 record "Clean builds: make signoff from a fresh clone", last section)
 rebuilt the partition from empty byte for byte release 1.0's and gave
 SIGNOFF PASS with `--release` on `fulmar_shard` (29 passed) and
-`fulmar_shard_eco` (30 passed), and laid the top out again through
-detailed routing (0 violations); the top's repair stage, its sign-off, its
-kit-update ECO and that ECO's sign-off, the own checks of the new top and
-the hand-off views had not finished when the run was stopped. Every figure
+`fulmar_shard_eco` (30 passed), and laid the top out again to its final
+database: detailed routing with 0 violations, then the repair stage's one
+round, after which the stage's own extraction gives setup +0.3 ps at SS
+and hold +8.5 ps at FF (picture `doc/images/fulmar_em_release2_routed.png`).
+The top's sign-off, its kit-update ECO and that ECO's sign-off, the own
+checks of the new top and the hand-off views had not finished when the run
+was stopped. Every figure
 of the top in the table below is therefore release 1.0's, from the RTL
 before the change; the bench, coverage and mutant figures hold at the head
 too (release-2's partition sign-off, and the function checks of `make ci`
@@ -128,12 +131,12 @@ Closed:
 - `signoff/pending` is empty.
 
 Open:
-- the top at the head (release-2): its repair stage, `SIGNOFF PASS` with
+- the top at the head (release-2): `SIGNOFF PASS` with
   `--release` on `fulmar_em` and `fulmar_em_eco`, the own checks of both
   builds (floorplan, SLVT share, scan shift, gate-level four-state runs,
   flat timing) and the hand-off views of both builds; `make signoff
-  SIGNOFF_ARGS=--release` goes on from the stage after the top's detailed
-  routing, which its stamps keep;
+  SIGNOFF_ARGS=--release` goes on from the top's sign-off and ECO, since
+  the stamps keep every stage before them;
 - release 1.0 rests on release-1c, whose build came from empty over three
   runs of the same clone; the single run from empty at e92e588 (release-1d)
   was stopped before the top ECO's sign-off;
