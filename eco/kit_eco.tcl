@@ -370,10 +370,18 @@ proc slew_buffer {inst net buffer_name net_name} {
   set driver [lindex [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
   set wire [odb::dbNet_create $block $net_name]
+  # A net of a fanout tree is dont_touch, so that the flow's repair buffers
+  # none of them, and the database refuses to change its pins (ODB-0372).
+  # The flag is lifted for this edit, and the new net below the driver
+  # carries it too, so that the round's timing repair leaves both alone.
+  set touch [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
   $driver disconnect
   $driver connect $wire
   [$buffer findITerm A] connect $wire
   [$buffer findITerm Y] connect $db_net
+  $db_net setDoNotTouch $touch
+  $wire setDoNotTouch $touch
   set box [$db_inst getBBox]
   $buffer setLocation [$box xMax] [$box yMin]
   $buffer setPlacementStatus PLACED
