@@ -436,89 +436,98 @@ dict for {inst_name net_name} [over_limit] {
 # that it swaps (181 nets on clean-2's top, which then had no parasitics
 # until the round routed them). Hold is judged once per pass, not per swap,
 # since each change of case analysis times the whole top again.
-set wired_before [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
-unset_case_analysis [get_ports scan_en]
-set hold_floor [expr {min(0.0, [sta::worst_slack -min -scene fast])}]
-set_case_analysis 0 [get_ports scan_en]
-set setup_paths {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
-    }
-  }
-  lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
-}
-set setup_swaps {}
-foreach {endpoint_name cell_names} $setup_paths {
-  set endpoint [get_pins -quiet $endpoint_name]
-  if {![llength $endpoint]} {
-    set endpoint [get_ports $endpoint_name]
-  }
-  foreach name $cell_names {
-    if {[get_property $endpoint slack_max] >= $setup_margin} break
-    set inst [get_cells $name]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    foreach flavour [faster_flavours $master] {
-      set setup_before [get_property $endpoint slack_max]
-      replace_cell $inst [lindex [get_lib_cells $flavour] 0]
-      if {[get_property $endpoint slack_max] <= $setup_before} {
-        replace_cell $inst [lindex [get_lib_cells $master] 0]
-        break
-      }
-      lappend setup_swaps $name $master
-      set master $flavour
-      if {[get_property $endpoint slack_max] >= $setup_margin} break
-    }
-  }
-}
-unset_case_analysis [get_ports scan_en]
-while {[sta::worst_slack -min -scene fast] < $hold_floor && [llength $setup_swaps]} {
-  set on_paths {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor] {
+proc vt_setup_swaps {aim} {
+  set wired_before [llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+  unset_case_analysis [get_ports scan_en]
+  set hold_floor [expr {min(0.0, [sta::worst_slack -min -scene fast])}]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_paths {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $aim] {
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        dict set on_paths [get_full_name [get_cells -of_objects $pin]] 1
+        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
+      }
+    }
+    lappend setup_paths [get_full_name [get_property $path endpoint]] $cells
+  }
+  set setup_swaps {}
+  foreach {endpoint_name cell_names} $setup_paths {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach name $cell_names {
+      if {[get_property $endpoint slack_max] >= $aim} break
+      set inst [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      foreach flavour [faster_flavours $master] {
+        set setup_before [get_property $endpoint slack_max]
+        replace_cell $inst [lindex [get_lib_cells $flavour] 0]
+        if {[get_property $endpoint slack_max] <= $setup_before} {
+          replace_cell $inst [lindex [get_lib_cells $master] 0]
+          break
+        }
+        lappend setup_swaps $name $master
+        set master $flavour
+        if {[get_property $endpoint slack_max] >= $aim} break
       }
     }
   }
-  set remaining {}
-  set reverted 0
-  for {set i [expr {[llength $setup_swaps] - 2}]} {$i >= 0} {incr i -2} {
-    lassign [lrange $setup_swaps $i [expr {$i + 1}]] name master
-    if {[dict exists $on_paths $name]} {
-      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
-      dict unset on_paths $name
-      incr reverted
-    } else {
-      set remaining [linsert $remaining 0 $name $master]
+  unset_case_analysis [get_ports scan_en]
+  while {[sta::worst_slack -min -scene fast] < $hold_floor && [llength $setup_swaps]} {
+    set on_paths {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          dict set on_paths [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
     }
+    set remaining {}
+    set reverted 0
+    for {set i [expr {[llength $setup_swaps] - 2}]} {$i >= 0} {incr i -2} {
+      lassign [lrange $setup_swaps $i [expr {$i + 1}]] name master
+      if {[dict exists $on_paths $name]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+        dict unset on_paths $name
+        incr reverted
+      } else {
+        set remaining [linsert $remaining 0 $name $master]
+      }
+    }
+    if {$reverted == 0} break
+    set setup_swaps $remaining
   }
-  if {$reverted == 0} break
-  set setup_swaps $remaining
-}
-set_case_analysis 0 [get_ports scan_en]
-restrict
-set wired_after [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
-if {$wired_after != $wired_before} {
-  error "eco: the Vt swaps left [expr {$wired_before - $wired_after}] nets without their wires"
-}
-set vt_swapped 0
-dict for {name record} [placement_snapshot] {
-  if {![dict exists $vt_start $name]} {
-    error "eco: the Vt swaps added $name"
+  set_case_analysis 0 [get_ports scan_en]
+  restrict
+  set wired_after [llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+  if {$wired_after != $wired_before} {
+    error "eco: the Vt swaps left [expr {$wired_before - $wired_after}] nets without their wires"
   }
-  lassign [dict get $vt_start $name] master location orient
-  set now [lindex $record 0]
-  if {$now eq $master} continue
-  if {[regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] || [lrange $record 1 2] ne [list $location $orient]} {
-    error "eco: the Vt swaps changed $name from $master to $now"
-  }
-  incr vt_swapped
 }
+# the instances whose master changed since a placement snapshot, each by its
+# Vt flavour alone, in place
+proc vt_swaps_since {snapshot} {
+  set swapped 0
+  dict for {name record} [placement_snapshot] {
+    if {![dict exists $snapshot $name]} {
+      error "eco: the Vt swaps added $name"
+    }
+    lassign [dict get $snapshot $name] master location orient
+    set now [lindex $record 0]
+    if {$now eq $master} continue
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] || [lrange $record 1 2] ne [list $location $orient]} {
+      error "eco: the Vt swaps changed $name from $master to $now"
+    }
+    incr swapped
+  }
+  return $swapped
+}
+vt_setup_swaps $setup_margin
+set vt_swapped [vt_swaps_since $vt_start]
 set line "Vt swaps on the routed wires: $vt_swapped instances, $vt_drivers of them drivers of nets over a limit"
 puts $line
 lappend summary $line
@@ -796,6 +805,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_db $reports/eco_round$round.odb
   extracted $reports/eco_round$round.odb round$round
   set now [figures "round $round, extracted"]
+}
+
+# Closing Vt swaps on the round's extraction. The round's repair judges its
+# changes by the resizer's estimate of every net that it touches, and the
+# top laid out again from commit 012901f's RTL came out of its round at
+# setup -5.9 ps on the extraction (memory read data into
+# u_control.u_rebuild/shadow_good_reg), where the repair's estimate had
+# every endpoint at +12.1 ps or more. While setup misses at either corner, the Vt pass above runs
+# again on the latest extraction, with the same aim and the same hold guard,
+# and is judged on a new extraction; a swap keeps every wire, so no routing
+# follows. At most three passes.
+set closing_passes 0
+while {$closing_passes < 3 && min([dict get $now setup_slow], [dict get $now setup_fast]) < 0} {
+  incr closing_passes
+  set snapshot [placement_snapshot]
+  vt_setup_swaps $setup_margin
+  set swapped [vt_swaps_since $snapshot]
+  set line "closing Vt swaps $closing_passes: $swapped instances"
+  puts $line
+  lappend summary $line
+  if {$swapped == 0} break
+  write_db $reports/eco_close$closing_passes.odb
+  extracted $reports/eco_close$closing_passes.odb close$closing_passes
+  set now [figures "closing Vt swaps $closing_passes, extracted"]
 }
 
 # fillers of every Vt flavour, each beside its own implant
