@@ -149,13 +149,13 @@ latency`_, is:
      - 7.6
    * - ``fulmar_em``
      - ``core_clk``
-     - 26.7
-     - 20.6
-     - 17.1
+     - 26.9
+     - 20.8
+     - 17.2
    * - ``fulmar_em``
      - ``cfg_clk``
      - 8.4
-     - 6.4
+     - 6.5
      - 5.3
 
 Each setup, hold and clock-to-output arc needs its own data part on top of
@@ -209,52 +209,51 @@ and the latest sink of any kind (rising edge).
      - ``core_clk``
      - SS
      - 5,319
-     - 533.6
-     - 502.8 to 563.0
-     - 487.8 to 572.9
+     - 538.0
+     - 488.6 to 564.7
+     - 481.5 to 578.9
    * - ``fulmar_em``
      - ``core_clk``
      - TT
      - 5,319
-     - 411.8
-     - 390.4 to 438.8
-     - 376.4 to 444.7
+     - 415.4
+     - 375.7 to 436.8
+     - 370.6 to 442.1
    * - ``fulmar_em``
      - ``core_clk``
      - FF
      - 5,319
-     - 341.0
-     - 324.5 to 368.8
-     - 309.2 to 373.8
+     - 343.8
+     - 309.8 to 365.1
+     - 305.8 to 369.6
    * - ``fulmar_em``
      - ``cfg_clk``
      - SS
      - 101
-     - 168.2
-     - 155.6 to 207.1
-     - 153.1 to 209.8
+     - 168.6
+     - 155.6 to 208.2
+     - 153.0 to 211.0
    * - ``fulmar_em``
      - ``cfg_clk``
      - TT
      - 101
-     - 128.7
-     - 118.8 to 158.2
-     - 117.0 to 160.1
+     - 129.1
+     - 118.8 to 159.2
+     - 117.0 to 161.1
    * - ``fulmar_em``
      - ``cfg_clk``
      - FF
      - 101
-     - 105.6
-     - 97.1 to 129.7
-     - 95.8 to 131.1
+     - 106.1
+     - 97.2 to 130.6
+     - 95.8 to 132.0
 
 The partition's rows come from run route-6, whose views and hand-off give
-the same figures; clean-2's partition is route-6's database byte for byte.
-The top's rows were measured by the hand-off sessions (``make
-handoff-fulmar_em``) on the final database of the clean build clean-2, with
-the partition's models of the same build. The release runs release-1b and
-release-1c (release 1.0) built both databases again byte for byte and their
-hand-off gave the same figures.
+the same figures; every later build of the partition, the release run
+release-2's included, is route-6's database byte for byte. The top's rows
+were measured by the hand-off sessions (``make handoff``) on the final
+database of the release run release-2, the top laid out from commit
+012901f's RTL, with the partition's models of the same build.
 
 The ECO build's views, written by release-1c's ``make handoff
 HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
@@ -351,8 +350,7 @@ script therefore writes both arcs again from ``report_clock_latency
 -include_internal_latency`` without derates, which leaves every arc that
 was right unchanged to the last digit. The hand-off check fails a model
 whose minimum lies above its maximum, or whose paths do not span its own
-registers' latency. The top rows above come from the corrected sessions on
-clean-2's final database (scratch run handoff-fix-1).
+registers' latency. The top rows above come from these sessions.
 
 Port budgets and their reference
 ================================
@@ -365,7 +363,7 @@ latency is nearest the mean, leaving out memories and partitions. The flow's
 stages and sign-off resolve it again in each session, on their own database.
 The chip's tree must therefore treat the ``core_clk`` pin as a sink with the
 mean latency of the table above. The model's latest clock tree path lies
-62 ps beyond the mean at SS, and balancing to it would clock the top's
+41 ps beyond the mean at SS, and balancing to it would clock the top's
 registers that much early.
 
 The hand-off SDC carries the reference registers written in, so it needs no
@@ -376,10 +374,10 @@ call is replaced by the words that it returned, the ``source`` of
 ``sdc.tcl`` is dropped, and ``set_propagated_clock [all_clocks]`` is added
 at the end, since ``at_mean_arrival`` propagates every clock on a built
 tree. The file's header names the constraint file, the database and the
-corner. On top-route-5 the top's budgets read::
+corner. On release-2's top the budgets read::
 
-   set core_clock [list -clock [get_clocks core_clk] -reference_pin [get_pins {u_route/request_mhash[23]_reg/CLK}]]
-   set cfg_clock [list -clock [get_clocks cfg_clk] -reference_pin [get_pins {u_control.u_csr_cfg/aborts[15]_reg/CLK}]]
+   set core_clock [list -clock [get_clocks core_clk] -reference_pin [get_pins {g_port[1].u_hash/mhash[8]_reg/CLK}]]
+   set cfg_clock [list -clock [get_clocks cfg_clk] -reference_pin [get_pins {u_control.u_csr_cfg/reset_n_reg/CLK}]]
 
 Each corner's latency file names the register that ``at_mean_arrival``
 takes at that corner, found in the same way with that corner's libraries
@@ -387,11 +385,14 @@ and parasitics. For the partition these are the registers that its sign-off
 took on route-6. They differ between corners, since many registers lie
 within a fraction of a picosecond of the mean. The hand-off SDC keeps the SS
 register at every corner. The table gives each register's latency against
-the mean at each corner on route-6 and top-route-5, as sign-off's session
-sees it (clock pin driven by ``BUFx2_ASAP7_75t_R``). At TT and FF the SS
-register of the top's ``core_clk`` arrives up to 2.9 ps before the mean, so
-there the hand-off SDC puts the ``core_clk`` budgets up to 2.9 ps earlier
-than the repository's constraints do.
+the mean at each corner on route-6 and release-2's top, as sign-off's
+session sees it (clock pin driven by ``BUFx2_ASAP7_75t_R``), measured by
+``scripts/handoff_figures.tcl`` (``WHAT=offsets``, one session a corner, on
+the hand-off's own parasitics and the partition's hand-off models). At TT
+and FF the SS register of the top's ``core_clk`` arrives 5.2 and 7.1 ps
+after the mean, and that of ``cfg_clk`` 1.4 and 2.2 ps after it, so there
+the hand-off SDC counts the budgets up to 7.1 ps later than the
+repository's constraints do.
 
 .. list-table::
    :header-rows: 1
@@ -423,31 +424,40 @@ than the repository's constraints do.
    * - ``fulmar_em``
      - ``core_clk``
      - SS
-     - ``u_route/request_mhash[23]_reg``
-     - +0.01
-     - +0.01
+     - ``g_port[1].u_hash/mhash[8]_reg``
+     - +0.02
+     - +0.02
    * - ``fulmar_em``
      - ``core_clk``
      - TT
-     - ``u_route/request_key[137]_reg``
-     - 0.00
-     - -2.13
+     - ``g_port[3].u_landing/g_entry[8].stored[22]_reg``
+     - +0.03
+     - +5.18
    * - ``fulmar_em``
      - ``core_clk``
      - FF
-     - ``g_port[3].u_ingress/head_key[97]_reg``
-     - 0.00
-     - -2.92
+     - ``g_port[1].u_landing/occupied[1]_reg``
+     - -0.02
+     - +7.12
    * - ``fulmar_em``
      - ``cfg_clk``
-     - SS, TT, FF
-     - ``u_control.u_csr_cfg/aborts[15]_reg``
-     - -3.49, -2.26, -1.43
+     - SS, TT
+     - ``u_control.u_csr_cfg/reset_n_reg``
+     - +0.36, +1.38
      - the same
+   * - ``fulmar_em``
+     - ``cfg_clk``
+     - FF
+     - ``u_control.u_csr_cfg/u_ack_sync.meta_reg``
+     - -1.01
+     - +2.18
 
 Read in a session on the same database at SS with the same parasitics, in
 sign-off's order, each hand-off SDC gave exactly the worst slack of the
-repository's constraints (route-6 and top-route-5):
+repository's constraints (``scripts/handoff_figures.tcl``, ``WHAT=slack``,
+on route-6 and release-2's top). Inputs are the data inputs, clocks left
+out; the top's worst input setup path runs from ``lk3_rsp_ready`` into the
+enable of a clock gate:
 
 .. list-table::
    :header-rows: 1
@@ -472,19 +482,20 @@ repository's constraints (route-6 and top-route-5):
      - 5,765.953, 112.211
    * - ``fulmar_em``
      - ``func``
-     - 8.915
-     - 9.784
-     - 892.194, 42.978
-     - 3,691.715, 133.877
+     - 0.295
+     - 26.989
+     - 34.735, 44.412
+     - 41.963, 123.688
    * - ``fulmar_em``
      - ``shift``
-     - 630.042
-     - 9.784
-     - 892.194, 42.978
-     - 5,691.716, 133.877
+     - 675.023
+     - 26.989
+     - 889.069, 44.412
+     - 5,660.601, 123.688
 
-For example, at SS on top-route-5 the top's registers take ``core_clk``
-574.6 ps after the pin on average. If the neighbouring pipeline's registers
+For example, at SS on release-2's top the top's registers take
+``core_clk`` 534.5 ps after the pin on average, as sign-off's session sees
+it without derates. If the neighbouring pipeline's registers
 are clocked at that same moment, a lookup input that leaves them at their
 clock edge must reach the pin within 425 ps, and a lookup output is valid at
 the pin 425 ps before their next edge.
@@ -573,8 +584,8 @@ inverted.
 
 The top has nine chains. Chain ``c`` (0 to 7) runs through a segment of top
 flops and then partition chain ``c mod 2`` of ``u_shard(c / 2)``, and chain
-8 holds the ``cfg_clk`` domain. The lengths below are those of top-route-5
-with route-6's partition, whose scan shift simulation reported ``PASS:
+8 holds the ``cfg_clk`` domain. The lengths below are those of release-2's
+top with route-6's partition, whose scan shift simulation reported ``PASS:
 every scan flop shifted once, 24656 in 9 chains``.
 
 .. list-table::
@@ -636,7 +647,7 @@ top's own grid, because the drops add.
      - M2 to M7
      - M9 straps over the whole height, 1.6 um wide, ``VDD`` and ``VSS`` alternating 5.4 um apart (32 of each)
      - 2.0%
-     - 0.75%, run top-route-5
+     - 0.75%, release run release-2
 
 The top's grid runs rails on M1 and M2, straps on M5 and M6 in the top's own
 regions, and M7, M8 and M9 straps over the whole die. M8 and M9 carry power
@@ -647,8 +658,10 @@ shapes.
 Every pin and obstruction rectangle of the abstract is clipped to the
 outline. The layout is unchanged, so its M9 straps still reach 9 nm below
 the south edge and 3 nm beyond the north edge, and one M1 and one M2 rail
-end reach 3 nm beyond the north edge. On top-route-5 these were 66 of the
-abstract's 3,174 rectangles. The chip's own metal near the top's edges must
+end reach 3 nm beyond the north edge. On release-2's top 81 of the
+abstract's 3,174 rectangles were clipped: the 64 M9 straps, that M1 and
+that M2 rail end, and 15 obstruction rectangles, one a layer, that reached
+9 nm below the south edge. The chip's own metal near the top's edges must
 keep its spacing to these ends, which the GDS holds and the abstract does
 not show.
 
@@ -672,12 +685,13 @@ These figures are estimates:
 
 These were not checked:
 
-* the port budgets, scan lengths and supply figures of this note on the ECO
-  build: they come from the signed-off build (top-route-5 where they name
-  it), and the ECO changes no port, pin, chain or grid;
+* the port budgets' reference registers, their offsets, the hand-off
+  constraints' slack, the scan lengths and the supply figures of this note
+  on the ECO build: they come from the signed-off build (release-2 where
+  they name it), and the ECO changes no port, pin, chain or grid;
 * reading the views into a chip-level timing or place-and-route tool;
 * the hand-off constraints in any timer but OpenROAD's, in particular
   whether it finds the reference registers by their names, which hold the
-  hierarchy divider because the netlist is flat (``\u_route/request_mhash[23]_reg``);
+  hierarchy divider because the netlist is flat (``\g_port[1].u_hash/mhash[8]_reg``);
 * the GDS beyond its copy, since its checks are those of each level's
   sign-off run.

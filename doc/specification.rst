@@ -184,8 +184,9 @@ later build of the partition has repeated byte for byte. Each ran on one
 thread. The bad input is that netlist with the flop behind ``rq_credit[0]``
 made to hold its own value, so it has no reset
 (``tests/cases/four_state_unreset_flop.py``). The top's gate-level run is
-that of release 1.0 (release run release-1c), on the netlist of the clean
-build clean-2.
+that of the release run release-2, on the final netlist of the top laid out
+from commit 012901f's RTL (``12_finish.v`` MD5 ``a1d4d2cd...``) with the
+partition's.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,7 @@ build clean-2.
    * - gate, ``fulmar_em``
      - ``build/fulmar_em/12_finish.v`` with the partition's
      - PASS
-     - the RTL run's stimulus; its counts were not recorded
+     - 1,260 cycles, 1,837 responses (the RTL run's stimulus)
    * - gate, bad input
      - partition netlist from ``tests/cases``
      - FAIL, ``FOUR-STATE unknown at cycle 10: rq_credit 0x``

@@ -408,3 +408,42 @@ Every class passes at every corner in both modes. Against top-route-6:
   and inside them +10 ps at FF;
 - the flat run and the top's own sign-off agree within 2 ps at every
   corner and mode.
+
+
+Eighth run (release-2)
+======================
+
+``make own-checks`` in the release run release-2, on the top laid out again
+from commit 012901f's RTL and the partition's final database of release 1.0,
+with the parasitics of both levels' sign-off runs (``SIGNOFF PASS`` with
+``--release`` at both levels; 376 s for both modes at three corners)::
+
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+   func   SS      setup  +0.000    0.000     +0.000   -0.000      +0.000    +0.004  +0.046  +0.015
+   func   SS      hold   +0.027    0.000     +0.027   +0.000      +0.027    +0.139  +0.098  +0.028
+   func   FF      setup  +0.214    0.000     +0.214   +0.000      +0.220    +0.391  +0.214  +0.243
+   func   FF      hold   +0.009    0.000     +0.009   +0.000      +0.009    +0.063  +0.023  +0.010
+   func   TT      setup  +0.158    0.000     +0.158   +0.000      +0.158    +0.259  +0.162  +0.194
+   func   TT      hold   +0.018    0.000     +0.018   +0.000      +0.018    +0.090  +0.050  +0.018
+   shift  SS      setup  +0.675    0.000     +0.675   -0.000      +0.675    +4.121  +7.528  +9.072
+   shift  SS      hold   +0.027    0.000     +0.027   +0.000      +0.027    +0.139  +0.098  +0.028
+   shift  FF      setup  +0.810    0.000     +0.810   +0.000      +0.810    +5.808  +7.696  +9.300
+   shift  FF      hold   +0.009    0.000     +0.009   +0.000      +0.009    +0.063  +0.023  +0.010
+   shift  TT      setup  +0.761    0.000     +0.761   -0.000      +0.761    +5.207  +7.644  +9.251
+   shift  TT      hold   +0.018    0.000     +0.018   +0.000      +0.018    +0.090  +0.050  +0.018
+   =====  ======  =====  ========  ========  =======  ==========  ========  ======  ======  ======
+
+Every class passes at every corner in both modes, and the flat run and the
+top's own sign-off differ by less than half a picosecond at every corner
+and mode. The worst setup paths at SS (``sta.log``):
+
+- the top's own: +0.3 ps, memory ``u_control.u_rebuild/u_shadow3/u_mem``
+  read data to ``u_control.u_rebuild/shadow_good_reg``, equal to sign-off's;
+- into the partitions: +4.0 ps, ``u_route/request_key[18]_reg`` to
+  ``u_shard1/g_lane[0].u_lane/input_key[18]_reg`` (clean-2: +12.0 ps);
+- out of the partitions +45.6 ps, inside them +14.8 ps.
+
+Hold is +8.5 ps at FF on the top's own paths (into the partitions +63.0 ps,
+out of them +23 ps, inside +10 ps).
