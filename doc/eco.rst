@@ -8,20 +8,20 @@ clock gates. Wire capacitance on M1 to M7 rises by 12%, while M8, M9 and the
 vias stay as they were. The ECO runs on the signed-off databases of both
 levels with the updated kit.
 
-The ECO build of release 1.0
+The ECO build of release 1.1
 ============================
 
-The release run release-1c (``make signoff SIGNOFF_ARGS=--release`` at
-e92e588; run record "Clean builds: make signoff from a fresh clone",
-section "Release run (release-1c): release 1.0") built the ECO of both
-levels from their signed-off databases (partition ``final.odb`` MD5
-``1a427c37...``, top ``963a0bd6...``, both byte for byte those of the clean
-build clean-2) and signed both off on the updated kit. The top's stage
+The release run release-2 (run record "Clean builds: make signoff from a
+fresh clone", section "Release run from empty with the route stage's
+change (release-2)") built the ECO of both levels from their signed-off
+databases (partition ``final.odb`` MD5 ``1a427c37...``, release 1.0's byte
+for byte; top ``f39a1c11...``, laid out from commit 012901f's RTL) and
+signed both off on the updated kit with ``--release``. The top's stage
 counts 20 ps more setup uncertainty at the partitions' clock pins than the
 clock (section "Paths into the partitions: fix and trial"), which its setup
-figures include. Figures before the ECO are the signed-off
-databases on the raised capacitance, as the stage extracts them; figures
-after are the ECO databases. Slew and capacitance violations count pins.
+figures include. Figures before the ECO are the signed-off databases on
+the raised capacitance, as the stage extracts them; figures after are the
+ECO databases. Slew and capacitance violations count pins.
 
 .. list-table::
    :header-rows: 1
@@ -34,51 +34,52 @@ after are the ECO databases. Slew and capacitance violations count pins.
    * - banned instances (``eco/count_banned.tcl``)
      - 0 of 236,616
      - 0 of 236,616
-     - 0 of 666,682
-     - 0 of 666,492
+     - 0 of 666,552
+     - 0 of 666,407
    * - setup at SS, TNS (stage's extraction)
      - -33.8 ps, -184.6 ps
      - +12.1 ps, 0
-     - -54.1 ps, -1,406.0 ps
-     - +9.3 ps, 0
+     - -65.4 ps, -2,325.8 ps
+     - +1.9 ps, 0
    * - setup at FF
      - +212.9 ps
      - +212.9 ps
-     - +179.0 ps
-     - +185.2 ps
+     - +182.9 ps
+     - +182.9 ps
    * - hold at SS, FF (``scan_en`` free)
      - +28.6 ps, +9.8 ps
      - +28.6 ps, +9.8 ps
-     - +26.6 ps, +1.9 ps
-     - +26.6 ps, +9.3 ps
+     - +29.5 ps, +5.3 ps
+     - +29.6 ps, +8.8 ps
    * - slew, capacitance violations
      - 82, 0
      - 0, 0
-     - 26, 0
+     - 8, 0
      - 0, 0
    * - cells resized, added, removed, moved (sign-off ``frozen``)
-     -
+     - 
      - 114, 0, 0, 0
-     -
-     - 159, 128, 0, 0
+     - 
+     - 236, 93, 0, 0
    * - nets routed again (sign-off ``frozen``)
-     -
+     - 
      - 0
-     -
-     - 361
+     - 
+     - 422
    * - sign-off on the updated kit: setup at SS, hold at FF
-     -
+     - 
      - +12.1 ps, +8.6 ps
-     -
-     - +9.3 ps, +10.0 ps
+     - 
+     - +1.9 ps, +8.8 ps
    * - wire capacitance at SS (sign-off), against the signed-off run
      - 53.91 pF
      - 60.38 pF (+12.0%)
-     - 127.05 pF
-     - 142.32 pF (+12.0%)
+     - 128.34 pF
+     - 143.79 pF (+12.0%)
 
-The partition's stage, 3 minutes at 3 threads (byte for byte trial
-shard-eco-f1's database, MD5 ``d378bcfa...``)::
+The partition's stage, 3 minutes at 3 threads, gave release 1.0's ECO
+database byte for byte (MD5 ``d378bcfa...``) at each of the script's
+changes below::
 
    banned instances: 0 before the swap, 0 after, of 100 banned masters
    signed off, raised capacitance: setup -33.8 ps (TNS -184.6) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 82 slew and 0 capacitance violations
@@ -86,31 +87,36 @@ shard-eco-f1's database, MD5 ``d378bcfa...``)::
    after the Vt swaps, extracted: setup 12.1 ps (TNS 0.0) at SS, 212.9 ps at FF; hold 28.6 ps at SS, 9.8 ps at FF; 0 slew and 0 capacitance violations
    against the signed-off database: 114 cells resized, 0 added, 0 removed, 0 moved; 0 nets routed again in 0 rounds; 0 banned instances
 
-The top's stage, 52 minutes at 12 threads (the router's peak 25.0 GB), on
-the partition's ECO views, byte for byte trial top-eco-g1's database (MD5
-``e5a84d4c...``)::
+The top's stage, about 47 minutes at 12 threads (the router's peak
+25.2 GB), on the partition's ECO views, MD5 ``5dec159c...`` (third start,
+section "Runs on release-2's top")::
 
    setup figures count 20 ps more uncertainty at the partitions' clock pins (48 ps)
    banned instances: 0 before the swap, 0 after, of 100 banned masters
-   signed off, raised capacitance: setup -54.1 ps (TNS -1406.0) at SS, 179.0 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 26 slew and 0 capacitance violations
-   Vt swaps on the routed wires: 152 instances, 15 of them drivers of nets over a limit
-   after the Vt swaps, extracted: setup 6.5 ps (TNS 0.0) at SS, 185.7 ps at FF; hold 26.6 ps at SS, 1.9 ps at FF; 1 slew and 0 capacitance violations
-   round 1: 1 drivers of nets over a limit, 1 sized up, 0 given a buffer
-   round 1: 1 resized cells moved by the legalizer, given back their master and place; 1 of their nets given a buffer
-   round 1: 135 instances new, resized or moved, 32815 held in place; 288 nets routed again
-   round 1: 29840 nets held in place, 4027 with wires over a changed cell left to the router, 29 with a latent wire end routed anew
-   round 1, detailed route: 0 violations; 29840 held wires kept exactly
-   ECO, extracted: setup 9.3 ps (TNS 0.0) at SS, 185.2 ps at FF; hold 26.6 ps at SS, 9.3 ps at FF; 0 slew and 0 capacitance violations
-   against the signed-off database: 159 cells resized, 128 added, 0 removed, 0 moved; 317 nets routed again in 1 rounds; 0 banned instances
+   signed off, raised capacitance: setup -65.4 ps (TNS -2325.8) at SS, 182.9 ps at FF; hold 29.5 ps at SS, 5.3 ps at FF; 8 slew and 0 capacitance violations
+   Vt swaps on the routed wires: 164 instances, 8 of them drivers of nets over a limit
+   after the Vt swaps, extracted: setup -13.9 ps (TNS -13.9) at SS, 182.9 ps at FF; hold 29.5 ps at SS, 5.3 ps at FF; 1 slew and 0 capacitance violations
+   round 1: 1 drivers of nets over a limit, 0 sized up, 1 given a buffer
+   round 1: 2 resized cells moved by the legalizer, given back their master and place; 0 of their nets given a buffer
+   round 1: 161 instances new, resized or moved, 33168 held in place; 395 nets routed again
+   round 1: 30705 nets held in place, 3435 with wires over a changed cell left to the router, 14 with a latent wire end routed anew
+   round 1, detailed route: 0 violations; 30705 held wires kept exactly
+   round 1, extracted: setup -5.9 ps (TNS -5.9) at SS, 182.9 ps at FF; hold 29.6 ps at SS, 8.8 ps at FF; 0 slew and 0 capacitance violations
+   closing Vt swaps 1: 2 instances
+   closing Vt swaps 1, extracted: setup -4.7 ps (TNS -4.7) at SS, 182.9 ps at FF; hold 29.6 ps at SS, 8.8 ps at FF; 0 slew and 0 capacitance violations
+   closing Vt swaps 2: 2 instances
+   closing Vt swaps 2, extracted: setup 1.9 ps (TNS 0.0) at SS, 182.9 ps at FF; hold 29.6 ps at SS, 8.8 ps at FF; 0 slew and 0 capacitance violations
+   ECO, extracted: setup 1.9 ps (TNS 0.0) at SS, 182.9 ps at FF; hold 29.6 ps at SS, 8.8 ps at FF; 0 slew and 0 capacitance violations
+   against the signed-off database: 236 cells resized, 93 added, 0 removed, 0 moved; 409 nets routed again in 1 rounds; 0 banned instances
 
-The stage counts 317 nets routed again, the nets whose wires it destroyed.
-Sign-off's ``frozen`` counts 361, since it also counts held nets that the
-router was left to rework beside the changed cells. Of the 128 added cells,
-127 are hold buffers (BUFx2, 64 of them in lookup port 0's ingress unit), and
-one is the BUFx12f ``eco_buffer_1_r0`` that took the net of the moved driver
-``place11428`` (trial top-eco-f4's slew miss, run record "ECO runs",
-sections "top-eco-f3 and f4" and "top-eco-h1"), counted by a database query
-against the signed-off top.
+The stage counts 409 nets routed again, the nets whose wires it destroyed.
+Sign-off's ``frozen`` counts 422, since it also counts held nets that the
+router was left to rework beside the changed cells. Of the 93 added cells,
+92 are the round's hold buffers and one is the BUFx12f ``eco_buffer_1_0``
+that took the ``scan_en`` tree's net over the slew limit, as the stage's
+log reports them. The worst setup path at SS, before and after, is a shadow
+memory's read data into ``u_control.u_rebuild/shadow_good_reg``, the
+signed-off top's worst path too (+0.3 ps).
 
 Sign-off with the updated kit and ``--release``, each run with the locked
 limits and the record compared::
@@ -120,25 +126,30 @@ limits and the record compared::
 
 with, in the top's run::
 
-   PASS  frozen       6 of 6 items passed, 132 s
-   PASS  electrical   13 of 13 items passed, 171 s
-   PASS  slack        36 of 36 items passed, 174 s
-   PASS  drc          3 of 3 items passed, 1651 s
+   PASS  frozen       6 of 6 items passed, 210 s
+   PASS  electrical   13 of 13 items passed, 234 s
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  drc          3 of 3 items passed, 2417 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
 
-The project's own checks on the ECO build, in the same run, passed:
+The project's own checks on the ECO build (``make eco-checks``) passed:
 ``count_banned fulmar_shard: 0 banned instances of 236616`` and
-``count_banned fulmar_em: 0 banned instances of 666492``; scan shift
+``count_banned fulmar_em: 0 banned instances of 666407``; scan shift
 (``PASS: every scan flop shifted once, 4809 in 2 chains`` and ``24656 in 9
-chains``); the gate-level four-state runs (``FOUR-STATE PASS`` at both
-levels); the SLVT share (0.3%, 93 cells, and 0.2%, 64 cells); flat timing
-across the hierarchy::
+chains``);
+the gate-level four-state runs (``FOUR-STATE PASS`` at both levels); the
+SLVT share (0.3%, 93 cells, and 0.4%, 145 cells); flat timing across the
+hierarchy, whose paths into the partitions read +16.1 ps at SS::
 
    mode   corner  check  flat WNS  flat TNS  top WNS  flat - top  top only  into    out of  inside
-   func   SS      setup  +0.009    0.000     +0.009   +0.000      +0.009    +0.021  +0.015  +0.014
-   func   FF      hold   +0.010    0.000     +0.010   -0.000      +0.010    +0.070  +0.013  +0.010
+   func   SS      setup  +0.002    0.000     +0.002   +0.000      +0.002    +0.016  +0.023  +0.014
+   func   FF      hold   +0.009    0.000     +0.009   +0.000      +0.009    +0.071  +0.017  +0.010
    flat_timing: PASS
+
+Release 1.0's ECO build (release run release-1c, on the top of the clean
+build clean-2) gave trial top-eco-g1's database byte for byte; the next
+section gives its figures.
 
 Paths into the partitions: fix and trial
 ----------------------------------------
@@ -188,8 +199,8 @@ Setup +9.3 ps and hold +10.0 ps at sign-off, as in release-1b; the paths
 into the partitions now read +21 ps flat (-2 ps before), and flat timing
 equals the top's own sign-off at SS. ``frozen``: 159 cells resized, 128
 added, 0 removed, 0 moved, 361 nets routed again. Release-1c's ECO build by
-``make`` then gave the trial's database byte for byte and the figures of
-the section above.
+``make`` then gave the trial's database byte for byte, with these figures
+(release 1.0).
 
 Updated kit
 ===========
@@ -680,6 +691,34 @@ because the folder of links held no sign-off run of the partition beside
 it (``no run of its own has judged this GDS``), which make's build folder
 does. The run wrote the top ECO's first figures to ``runs/signoff.csv``,
 so that later runs are compared with them.
+
+Runs on release-2's top
+-----------------------
+
+The top laid out again from commit 012901f's RTL (release run release-2)
+met its sign-off with setup +0.3 ps at SS, and on the raised capacitance
+its one worst path, a shadow memory's read data into
+``u_control.u_rebuild/shadow_good_reg``, read -65.4 ps. Two faults of the
+stage came to light there, each mended by a change of the script; the
+partition's ECO database came out byte for byte the same after each:
+
+- First start: after the Vt swaps one net was still over the slew limit, a
+  net of the ``scan_en`` fanout tree that ``flow/common/fanout_tree.tcl``
+  sets dont_touch, so that the flow's repair buffers none of them. The
+  round's slew buffer then stopped the stage (``ODB-0372 Attempt to
+  disconnect iterm net14567_tree_2_2_buffer15125/Y of dont_touch net``).
+  The buffer now lifts the net's dont_touch for its edit, and the new net
+  below the driver carries the flag too (commit 7e9c300).
+- Second start: the round routed clean with every held wire kept, but its
+  extraction read setup -5.9 ps on the same read path. The round's
+  ``repair_timing`` had ended with every endpoint at +12.1 ps or more on
+  its own estimate of the nets it touched, and the Vt swaps before it had
+  left -13.9 ps there on the extraction. The Vt pass is now a procedure
+  that runs again on the round's extraction while setup misses, with the
+  same aim and hold guard, each pass judged on a new extraction (at most
+  three; commit f51c51a). A Vt swap keeps every wire, so no routing
+  follows. On the third start two passes of two swaps each brought the
+  path to +1.9 ps.
 
 Weaknesses and estimates
 ------------------------

@@ -255,7 +255,7 @@ were measured by the hand-off sessions (``make handoff``) on the final
 database of the release run release-2, the top laid out from commit
 012901f's RTL, with the partition's models of the same build.
 
-The ECO build's views, written by release-1c's ``make handoff
+The ECO build's views, written by release-2's ``make handoff
 HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
 (12% more wire capacitance on M1 to M7), give a later clock:
 
@@ -294,50 +294,51 @@ HANDOFF_BUILD=build/eco HANDOFF_KIT=build/kit_update`` on the updated kit
      - ``core_clk``
      - SS
      - 5,319
-     - 553.4
-     - 522.6 to 585.4
-     - 504.4 to 592.9
+     - 559.1
+     - 508.5 to 585.4
+     - 501.6 to 597.7
    * - ``fulmar_em``
      - ``core_clk``
      - TT
      - 5,319
-     - 427.1
-     - 406.1 to 457.5
-     - 387.8 to 463.4
+     - 431.6
+     - 390.9 to 453.9
+     - 385.8 to 459.0
    * - ``fulmar_em``
      - ``core_clk``
      - FF
      - 5,319
-     - 353.6
-     - 336.0 to 384.7
-     - 315.5 to 389.6
+     - 357.3
+     - 322.2 to 379.4
+     - 314.9 to 383.9
    * - ``fulmar_em``
      - ``cfg_clk``
      - SS
      - 101
-     - 171.2
-     - 158.3 to 212.6
-     - 155.8 to 215.3
+     - 171.6
+     - 158.2 to 213.7
+     - 155.6 to 216.4
    * - ``fulmar_em``
      - ``cfg_clk``
      - TT
      - 101
-     - 131.1
-     - 120.7 to 162.4
-     - 119.0 to 164.3
+     - 131.4
+     - 120.6 to 163.5
+     - 118.9 to 165.4
    * - ``fulmar_em``
      - ``cfg_clk``
      - FF
      - 101
-     - 107.5
-     - 98.6 to 133.0
-     - 97.3 to 134.4
+     - 108.0
+     - 98.7 to 134.0
+     - 97.3 to 135.4
 
-Both builds' views pass ``scripts/check_handoff.py`` in release-1b and
-release-1c (``check_handoff: PASS`` for each build). Release-1c's ECO views
-give the same latency and clock tree path figures as release-1b's, to the
-tenth of a picosecond, although its top ECO swapped 33 more cells' Vt. A chip that integrates the ECO
-build balances its tree to the ECO rows.
+Both builds' views of release-2 pass ``scripts/check_handoff.py``
+(``check_handoff: PASS`` for each build). A chip that integrates the ECO
+build balances its tree to the ECO rows. The ECO build's hand-off
+constraints name the ECO build's own reference registers at SS
+(``core_clk``: ``g_port[0].u_egress.spill_action[16]_reg``; ``cfg_clk``:
+``u_control.u_csr_cfg/reset_n_reg``).
 
 
 The model's clock tree paths include each partition's own clock latency.
@@ -387,8 +388,9 @@ within a fraction of a picosecond of the mean. The hand-off SDC keeps the SS
 register at every corner. The table gives each register's latency against
 the mean at each corner on route-6 and release-2's top, as sign-off's
 session sees it (clock pin driven by ``BUFx2_ASAP7_75t_R``), measured by
-``scripts/handoff_figures.tcl`` (``WHAT=offsets``, one session a corner, on
-the hand-off's own parasitics and the partition's hand-off models). At TT
+``make handoff-figures`` (``scripts/handoff_figures.tcl``, one session a
+corner, on the hand-off's own parasitics and the partition's hand-off
+models; the figures go to ``build/handoff/figures.txt``). At TT
 and FF the SS register of the top's ``core_clk`` arrives 5.2 and 7.1 ps
 after the mean, and that of ``cfg_clk`` 1.4 and 2.2 ps after it, so there
 the hand-off SDC counts the budgets up to 7.1 ps later than the
@@ -454,8 +456,8 @@ repository's constraints do.
 
 Read in a session on the same database at SS with the same parasitics, in
 sign-off's order, each hand-off SDC gave exactly the worst slack of the
-repository's constraints (``scripts/handoff_figures.tcl``, ``WHAT=slack``,
-on route-6 and release-2's top). Inputs are the data inputs, clocks left
+repository's constraints (``make handoff-figures``, on route-6 and
+release-2's top). Inputs are the data inputs, clocks left
 out; the top's worst input setup path runs from ``lk3_rsp_ready`` into the
 enable of a clock gate:
 
@@ -492,6 +494,17 @@ enable of a clock gate:
      - 26.989
      - 889.069, 44.412
      - 5,660.601, 123.688
+
+On the ECO build (``make handoff-figures HANDOFF_BUILD=build/eco
+HANDOFF_KIT=build/kit_update``, on the updated kit) each hand-off SDC again
+gave exactly the worst slack of the repository's constraints: at the top
+setup 1.930 ps and hold 29.590 ps in ``func`` (from inputs 12.616 and
+49.145 ps, to outputs 24.194 and 125.159 ps), and setup 664.430 ps in
+``shift``; at the partition setup 12.060 ps and hold 28.556 ps in
+``func``. Against each corner's mean, the top's SS reference registers
+arrive -0.04 ps (``core_clk``) and +1.26 ps (``cfg_clk``) at SS, and at
+most +1.54 and +2.95 ps at TT and FF; the partition's arrives +0.03 ps at
+SS and at most 0.20 ps before the mean at TT and FF.
 
 For example, at SS on release-2's top the top's registers take
 ``core_clk`` 534.5 ps after the pin on average, as sign-off's session sees
@@ -685,10 +698,9 @@ These figures are estimates:
 
 These were not checked:
 
-* the port budgets' reference registers, their offsets, the hand-off
-  constraints' slack, the scan lengths and the supply figures of this note
-  on the ECO build: they come from the signed-off build (release-2 where
-  they name it), and the ECO changes no port, pin, chain or grid;
+* the scan lengths and the supply figures of this note on the ECO build:
+  they come from the signed-off build (release-2 where they name it), and
+  the ECO changes no port, pin, chain or grid;
 * reading the views into a chip-level timing or place-and-route tool;
 * the hand-off constraints in any timer but OpenROAD's, in particular
   whether it finds the reference registers by their names, which hold the

@@ -71,3 +71,29 @@ handoff-fulmar_em: $(call handoff_views,fulmar_em) $(call handoff_views,fulmar_s
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_OUT) fulmar_shard fulmar_em
 
 handoff: handoff-fulmar_em
+
+# The figures of the integration notes' section "Port budgets and their
+# reference" on one build's hand-off: each level's reference registers
+# against the mean at each corner, and the worst slack at SS of each mode
+# under the repository's constraints and under the hand-off's. One session
+# each, by scripts/handoff_figures.tcl; the figures go to
+# $(HANDOFF_OUT)/figures.txt and the sessions' logs beside the views' logs.
+handoff_figure = LEVEL=$(1) DB=$(HANDOFF_BUILD)/$(1)/final.odb OUT=$(HANDOFF_OUT)/$(1) CORNER=$(2) WHAT=$(3) $(if $(4),SDC=$(4)) \
+  FLOW_HOME=$(FLOW_HOME) KIT_LIBS=$(HANDOFF_LIBS) PARTITION_VIEWS=$(HANDOFF_OUT)/fulmar_shard \
+  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_figures.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }; \
+  grep '^figure ' $(5) >> $(HANDOFF_OUT)/figures.part
+
+.PHONY: handoff-figures
+handoff-figures: handoff-fulmar_em
+	rm -f $(HANDOFF_OUT)/figures.part
+	set -e; for level in $(HANDOFF_LEVELS); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_figure,$$level,$$corner,offsets,,$(HANDOFF_OUT)/logs/figures_$${level}_$$corner.log); \
+	  done; \
+	  for mode in func shift; do \
+	    $(call handoff_figure,$$level,slow,slack,constraints/$$level.$$mode.sdc,$(HANDOFF_OUT)/logs/figures_$${level}_$${mode}_repository.log); \
+	    $(call handoff_figure,$$level,slow,slack,$(HANDOFF_OUT)/$$level/$$level.$$mode.sdc,$(HANDOFF_OUT)/logs/figures_$${level}_$${mode}_handoff.log); \
+	  done; \
+	done
+	mv $(HANDOFF_OUT)/figures.part $(HANDOFF_OUT)/figures.txt
+	cat $(HANDOFF_OUT)/figures.txt

@@ -741,11 +741,62 @@ round::
 
 The top's ``final.odb`` (``3ca6d418...`` for its repair stage's database)
 and GDS were written at 20:39, and ``make picture-fulmar_em`` drew it
-(``doc/images/fulmar_em_release2_routed.png``). The top's sign-off with
-``--release`` and its kit-update ECO then started side by side. The run
-was stopped with the session at about 20:55, before either ended, so the
-top at the head has no sign-off verdict yet; its stages keep their stamps.
-Not run from this build: the top's sign-off and kit-update ECO, the ECO's
-sign-off, the own checks of the new top (floorplan check, SLVT share, scan
-shift, gate-level four-state run, flat timing) and of its ECO build, and
-the hand-off views of both builds.
+(``doc/images/fulmar_em_routed.png``, the README's picture). The top's sign-off with
+``--release`` and its kit-update ECO then started side by side, and the
+first session ended before either did.
+
+A second session the same day, from 20:54, found ``build/`` as the first
+had left it and went on with the same targets; the stamps kept every
+stage up to the top's final database. Times are UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database or step
+     - Result
+     - Done
+   * - top sign-off, ``--release``
+     - ``SIGNOFF PASS fulmar_em: 30 passed`` (record 20 of 20)
+     - 21:32
+   * - own checks of the signed-off build
+     - all pass: floorplan check of both levels, SLVT share (0.1% at both), scan shift (``24656 in 9 chains``), four-state runs on the RTL and both final netlists, flat timing (run record "Flat timing across the hierarchy", section "Eighth run (release-2)")
+     - 21:57
+   * - top kit-update ECO, first start
+     - stopped at 20:59 with ODB-0372: the round's slew buffer on the one net still over its limit, a net of the ``scan_en`` fanout tree, which the flow sets dont_touch; mended in 7e9c300
+     - 20:59
+   * - hand-off views of the signed-off build
+     - ``check_handoff: PASS``
+     - 22:09
+   * - top kit-update ECO, second start
+     - routed clean (0 violations, every held wire kept), but its extraction read setup -5.9 ps at SS on a shadow memory's read path into ``u_control.u_rebuild/shadow_good_reg``, which the round's estimate had put above its 12 ps aim; mended in f51c51a, closing Vt swaps on the extraction
+     - about 22:15
+   * - partition ECO ``final.odb``, again after each change of the ECO script
+     - ``d378bcfa...``, release 1.0's byte for byte
+     - 22:25
+   * - partition ECO sign-off, ``--release``, again
+     - ``SIGNOFF PASS fulmar_shard_eco: 30 passed``
+     - 22:40
+   * - top ECO ``final.odb``, third start
+     - ``5dec159c...``; round 1 as in the second start, then two passes of closing Vt swaps (2 and 2 instances): setup +1.9 ps at SS, hold +8.8 ps at FF on the stage's extraction
+     - 23:11
+   * - hand-off views of the ECO build
+     - ``check_handoff: PASS``
+     - 23:26
+   * - top ECO sign-off, ``--release``
+     - ``SIGNOFF PASS fulmar_em_eco: 31 passed`` (``frozen`` 6 of 6: 236 cells resized, 93 added, 0 moved, 422 nets routed again; record 20 of 20)
+     - 23:54
+   * - own checks of the ECO build
+     - all pass: banned instances 0 at both levels, scan shift, gate-level four-state runs, SLVT share (0.3% and 0.4%), flat timing (into the partitions +16.1 ps, flat WNS +1.9 ps)
+     - 00:13
+
+Every sign-off compared the locked limits and the record. The signed-off
+top met setup by +0.3 ps at SS and hold by +8.5 ps at FF, and its ECO build
+by +1.9 ps and +8.8 ps; both worst setup paths are a shadow memory's read
+data into ``u_control.u_rebuild/shadow_good_reg``. Each database in
+``build/`` is the one that make's content stamps ask for at the release
+commit, since each stage's stamp records its inputs' content; the commits
+after f51c51a change documents, run records, ``scripts/handoff_figures.tcl``
+and ``mk/handoff.mk``'s figure target only, none of them an input of a
+stage. Figures: README, document "Kit-update ECO record",
+section "The ECO build of release 1.1", and document "Fulmar-EM
+integration notes".

@@ -484,11 +484,11 @@ produce the figure.
      - "Clean builds: make signoff from a fresh clone"
    * - release-2
      - both, both builds
-     - the targets of ``make signoff SIGNOFF_ARGS=--release`` from an empty build with the route stage's change (012901f, top only); partition databases byte for byte release 1.0's, SIGNOFF PASS fulmar_shard and fulmar_shard_eco with ``--release``; top laid out again, detailed routing with 0 violations, repair stage's one round to setup +0.3 ps and hold +8.5 ps (extracted); stopped with the session during the top's sign-off and kit-update ECO
-     - +9.3 (partition); top +27.6 at global routing, -26.9 routed, +0.3 after repair
-     - 0 (partition); -53.3 routed before repair
-     - +8.4 (partition); top +10.0 at global routing, +8.5 after repair
+     - the targets of ``make signoff SIGNOFF_ARGS=--release`` from an empty build with the route stage's change (012901f, top only), over two sessions of one working tree; partition databases byte for byte release 1.0's; top laid out again (detailed routing 0 violations, repair stage's one round); the top ECO's first start stopped with ODB-0372 at the scan_en tree and its second ended at -5.9 ps on its extraction, mended in 7e9c300 and f51c51a; SIGNOFF PASS with ``--release`` on fulmar_shard, fulmar_shard_eco (again after the ECO script's changes), fulmar_em and fulmar_em_eco; every own check and both builds' hand-off views pass (release 1.1)
+     - +9.3 (partition), +0.3 (top); ECO +12.1, +1.9
      - 0
-     - 0 router violations at both levels
+     - +8.4, +8.5; ECO +8.6, +8.8 (FF)
+     - 0
+     - 0 router violations; drc passes at all four configurations
      - 104,211.7 um2 die
      - "Clean builds: make signoff from a fresh clone"

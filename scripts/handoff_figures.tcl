@@ -96,6 +96,6 @@ if {$what eq "offsets"} {
     return [format %.3f [expr {[get_property [lindex $paths 0] slack] * 1.0}]]
   }
   foreach kind {max min} label {setup hold} {
-    puts "figure slack $level [file tail $::env(SDC)] $corner $label all [worst $kind] inputs [worst $kind -from [all_inputs -no_clocks]] outputs [worst $kind -to [all_outputs]]"
+    puts "figure slack $level $::env(SDC) $corner $label all [worst $kind] inputs [worst $kind -from [all_inputs -no_clocks]] outputs [worst $kind -to [all_outputs]]"
   }
 }

@@ -16,54 +16,43 @@ pools, rebuild unit, register port and four shadow SRAMs. The shard
 
 <img src="doc/images/fulmar_em_routed.png" alt="fulmar_em routed" width="420">
 
-*The top's final database (release 1.0's build, byte for byte that of the
-clean build clean-2), 347.4 x 300.0 um, drawn by `make picture-fulmar_em`:
-standard cells in blue (logic), green (flops) and red (clock), SRAMs orange,
-each partition copy drawn from the partition's own layout, M4 to M7 wiring
-light grey.*
+*The top's final database of release 1.1 (release run release-2), 347.4 x
+300.0 um, drawn by `make picture-fulmar_em`: standard cells in blue
+(logic), green (flops) and red (clock), SRAMs orange, each partition copy
+drawn from the partition's own layout, M4 to M7 wiring light grey.*
 
 ## Targets and results
 
-The RTL at the head of `main` differs from release 1.0 in the route stage
-only: a lane's turn for its last credit now passes only when that credit is
-taken (commit 012901f), so the two ports of a lane share it also when both
-lanes of a shard wait on one key bank (testbench test `lane_turn`). The
-head is not signed off at the top yet. Its release run release-2 (run
-record "Clean builds: make signoff from a fresh clone", last section)
-rebuilt the partition from empty byte for byte release 1.0's and gave
-SIGNOFF PASS with `--release` on `fulmar_shard` (29 passed) and
-`fulmar_shard_eco` (30 passed), and laid the top out again to its final
-database: detailed routing with 0 violations, then the repair stage's one
-round, after which the stage's own extraction gives setup +0.3 ps at SS
-and hold +8.5 ps at FF (picture `doc/images/fulmar_em_release2_routed.png`).
-The top's sign-off, its kit-update ECO and that ECO's sign-off, the own
-checks of the new top and the hand-off views had not finished when the run
-was stopped. Every figure
-of the top in the table below is therefore release 1.0's, from the RTL
-before the change; the bench, coverage and mutant figures hold at the head
-too (release-2's partition sign-off, and the function checks of `make ci`
-at the head: top coverage 99.5% of lines and 99.3% of branches, mutants 29
-of 30 and 19 of 20).
-
-Release 1.0 is declared at commit e92e588, on the release run release-1c
+Release 1.1 is declared at commit f51c51a, on the release run release-2
 (run record "Clean builds: make signoff from a fresh clone", section
-"Release run (release-1c): release 1.0"): `make signoff
-SIGNOFF_ARGS=--release` at that one commit, in a clone whose `build/` was
-empty at its first run (release-1a, 2acf7f3) and which each later run
-(release-1b, release-1c) brought up to date by make's content stamps. It
-signed off both levels, built the kit-update ECO of both levels and the
-hand-off views of both builds, and ran `signoff` with `--release` on all
-four configurations: each gave SIGNOFF PASS, with the locked limits and the
-record compared, and every script of the project's own passed on both
-builds. A run from a fresh clone of e92e588 with an empty `build/`
-(release-1d) rebuilt every database byte for byte, the top's ECO included,
-and gave SIGNOFF PASS at three of the four configurations and every own
-check of the signed-off build before it stopped; the top ECO's sign-off,
-the ECO build's own checks and the hand-off views are still to run there. The table gives release-1c's figures. "Signed off" is the
-build from the frozen RTL and flow, "ECO" the build after the late kit
-update, judged with the updated kit (xp33 cells and SLVT clock gates
-banned, 12% more wire capacitance on M1 to M7). Bench, coverage and mutant
-figures are from the RTL, which the ECO does not change.
+"Release run from empty with the route stage's change (release-2)"). It
+differs from release 1.0 in the route stage's RTL only: a lane's turn for
+its last credit passes only when that credit is taken (commit 012901f), so
+the two ports of a lane share it also when both lanes of a shard wait on
+one key bank (testbench test `lane_turn`). Release-2 ran the targets of
+`make signoff SIGNOFF_ARGS=--release` from an empty `build/`, in one
+working tree over two sessions, with steps that share no input side by
+side; make's content stamps hold every database to the inputs of the
+commit above, and the later commits change documents, run records and
+the hand-off figure script and target only. It rebuilt the partition byte for byte release 1.0's
+(partition `final.odb` MD5 `1a427c37...`, its ECO `d378bcfa...`), laid the
+top out again from synthesis (`final.odb` MD5 `f39a1c11...`, its ECO
+`5dec159c...`), and ran `signoff` with `--release` on all four
+configurations: each gave SIGNOFF PASS, with the locked limits and the
+record compared. Every own check passed on both builds, and the hand-off
+views of both builds pass their check. The kit-update ECO script gained
+two fixes on the way (commits 7e9c300 and f51c51a, document "Kit-update ECO
+record", section "Runs on release-2's top"); the partition's ECO database
+came out byte for byte the same after each, and its sign-off ran again.
+
+Release 1.0 (commit e92e588, release run release-1c) is the build before
+the route stage's change; its figures are in the run records.
+
+The table gives release-2's figures. "Signed off" is the build from the
+frozen RTL and flow, "ECO" the build after the late kit update, judged with
+the updated kit (xp33 cells and SLVT clock gates banned, 12% more wire
+capacitance on M1 to M7). Bench, coverage and mutant figures are from the
+RTL, which the ECO does not change.
 
 | Target | Limit | Partition, signed off | Partition, ECO | Top, signed off | Top, ECO | Source |
 |---|---|---|---|---|---|---|
@@ -71,75 +60,65 @@ figures are from the RTL, which the ECO does not change.
 | Sustained lookups per cycle | at least 3.8 | | | 3.999 | 3.999 | bench, test=workload |
 | Lookup latency (cycles) | at most 14 | | | 12 | 12 | bench, test=latency |
 | Insert to commit (cycles) | at most 300 | | | 269 | 269 | bench, test=insert |
-| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +12.1 ps | +13.0 ps | +9.3 ps | sign-off slack |
-| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | +2.97 ns | +670 ps | +659 ps | sign-off slack |
-| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +8.6 ps (FF) | +6.3 ps (FF) | +10.0 ps (FF) | sign-off slack |
+| Setup at 0.943 ns, SS, func | slack at least 0 | +9.3 ps | +12.1 ps | +0.3 ps | +1.9 ps | sign-off slack |
+| Setup in shift (10 ns), SS | slack at least 0 | +3.01 ns | +2.97 ns | +675 ps | +664 ps | sign-off slack |
+| Hold, every corner and mode | slack at least 0 | +8.4 ps (FF) | +8.6 ps (FF) | +8.5 ps (FF) | +8.8 ps (FF) | sign-off slack |
 | Slew, capacitance, fanout at SS | 320 ps, 150 ps at partition inputs | met | met | met | met | sign-off electrical |
-| Clock pin slew at TT; port skew | at most 60 ps; 47.15 ps | 37.5 ps; 24.1 ps | 39.4 ps; 25.2 ps | 45.6 ps; 38.9 ps | 49.4 ps; 41.3 ps | sign-off clocks |
+| Clock pin slew at TT; port skew | at most 60 ps; 47.15 ps | 37.5 ps; 24.1 ps | 39.4 ps; 25.2 ps | 55.0 ps; 39.6 ps | 58.5 ps; 42.1 ps | sign-off clocks |
 | Die area | at most 18,000 and 104,300 um2 | 17,996 um2 | 17,996 um2 (frozen) | 104,211.7 um2 | 104,211.7 um2 (frozen) | sign-off goals, frozen |
 | Partition utilization | 56% | 56.15% placed, 58.8% final | 58.8% | | | check_floorplan, sign-off placement |
 | Plain channels between partitions | at most 10 um | | | none (abutted) | none (frozen) | check_floorplan, frozen |
-| SLVT share | at most 25% | 0.1% (14 cells) | 0.3% (93 cells) | 0.0% (7 cells) | 0.2% (64 cells) | scripts/vt_share.tcl |
+| SLVT share | at most 25% | 0.1% (14 cells) | 0.3% (93 cells) | 0.1% (19 cells) | 0.4% (145 cells) | scripts/vt_share.tcl |
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | 0.39% | 0.39% | 0.75% | 0.75% | sign-off ir |
-| Power, workload (estimate) | | 33.2 mW | 33.2 mW | 166.7 mW | 166.9 mW | sign-off power |
+| Power, workload (estimate) | | 33.2 mW | 33.2 mW | 166.6 mW | 166.8 mW | sign-off power |
 | Routing, DRC, LVS | clean | clean | clean | clean | clean | sign-off routing, drc, lvs |
-| Cells, synthesized | ceiling 44,000 / 36,000 | 22,565 | 22,565 | 23,823 | 23,823 | sign-off size |
-| Cells, placed (no taps or fillers) | | 27,419 | 27,419 | 32,823 | 32,951 | sign-off placement |
-| Wire capacitance at SS | +12% on M1 to M7 after the update | 53.91 pF | 60.38 pF (+12.0%) | 127.05 pF | 142.32 pF (+12.0%) | sign-off parasitics |
-| Banned instances | 0 | 0 of 236,616 | 0 of 236,616 | 0 of 666,682 | 0 of 666,492 | eco/count_banned.tcl |
-| ECO changes (sign-off `frozen`) | outline, pins, ports, logic, placement held | | 114 resized, 0 added, 0 moved, 0 nets routed again | | 159 resized, 128 added, 0 moved, 361 nets routed again | sign-off frozen |
+| Cells, synthesized | ceiling 44,000 / 36,000 | 22,565 | 22,565 | 23,735 | 23,735 | sign-off size |
+| Cells, placed (no taps or fillers) | | 27,419 | 27,419 | 33,238 | 33,331 | sign-off placement |
+| Wire capacitance at SS | +12% on M1 to M7 after the update | 53.91 pF | 60.38 pF (+12.0%) | 128.34 pF | 143.79 pF (+12.0%) | sign-off parasitics |
+| Banned instances | 0 | 0 of 236,616 | 0 of 236,616 | 0 of 666,552 | 0 of 666,407 | eco/count_banned.tcl |
+| ECO changes (sign-off `frozen`) | outline, pins, ports, logic, placement held | | 114 resized, 0 added, 0 moved, 0 nets routed again | | 236 resized, 93 added, 0 moved, 422 nets routed again | sign-off frozen |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 100%, 100% | 99.5%, 99.3% | 99.5%, 99.3% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 29, 19 | 29, 19 | sign-off mutants |
 | Scan shift through every chain | every flop shifts once | 4,809 in 2 chains | 4,809 in 2 chains | 24,656 in 9 chains | 24,656 in 9 chains | scripts/scan_shift_sim.sh |
 | Four-state reset, gate level | no control output unknown | pass | pass | pass | pass | tb/four_state/run_gates.sh |
-| Flat timing across the hierarchy | slack at least 0 | | | pass: setup +12.0 ps into the partitions, hold +6.3 ps (FF) | pass: setup +21 ps into the partitions (flat WNS +9 ps), hold +10.0 ps (FF) | scripts/flat_timing.sh |
+| Flat timing across the hierarchy | slack at least 0 | | | pass: setup +4.0 ps into the partitions, hold +8.5 ps (FF) | pass: setup +16.1 ps into the partitions (flat WNS +1.9 ps), hold +8.8 ps (FF) | scripts/flat_timing.sh |
 | Hand-off views | every view, self-check | 14 views, check passes | 14 views, check passes | 14 views, check passes | 14 views, check passes | scripts/check_handoff.py |
 
 ## Status
 
-Release 1.0 (commit e92e588, release run release-1c) closes both the
-signed-off build and the late kit update's ECO build. The head of `main`
-adds the route stage's change, whose top-level layout is not signed off
-yet.
+Release 1.1 (commit f51c51a, release run release-2) closes both the
+signed-off build and the late kit update's ECO build with the route
+stage's change.
 
 Closed:
 - specification, interface and design review (`doc/`), reference model,
   cycle model, RTL of both levels at full size (`LANE_QUEUE_DEPTH` = 9);
-- the top-level testbench (eleven runs); lock, design, bench, coverage and
-  mutants pass at both levels at the head, and coverage runs in CI;
-- the partition at the head: its build from empty is release 1.0's byte for
-  byte, and its signed-off and ECO builds give SIGNOFF PASS with `--release`
-  (release-2);
+- the top-level testbench (eleven runs, `lane_turn` among them); lock,
+  design, bench, coverage and mutants pass at both levels, and coverage
+  runs in CI;
 - both levels from synthesis to GDS and their full sign-off by `make
-  signoff`: SIGNOFF PASS at both levels with `--release` (release-1c), the
-  databases byte for byte those of the clean builds clean-1 and clean-2
-  (partition `final.odb` MD5 `1a427c37...`, top `963a0bd6...`), and every
-  own check on them: floorplan check, SLVT share, scan shift simulation,
-  four-state reset simulation on the RTL and both final netlists, and flat
-  timing across the hierarchy;
+  signoff`: SIGNOFF PASS at both levels with `--release` (release-2), and
+  every own check on them: floorplan check, SLVT share, scan shift
+  simulation, four-state reset simulation on the RTL and both final
+  netlists, and flat timing across the hierarchy;
 - the late kit update by script (`make kit-update`) and the count of banned
   instances (0 at both levels, before and after the ECO);
 - the kit-update ECO of both levels by make (`eco/kit_eco.tcl`, `make
   kit-eco-LEVEL`): SIGNOFF PASS with `--release` on the updated kit at both
-  levels with their `[frozen]` tables (release-1c), and every own check on
+  levels with their `[frozen]` tables (release-2), and every own check on
   the ECO build: banned-instance counts, scan shift simulation, gate-level
   four-state runs, SLVT share and flat timing; the ECO record is the
   document "Kit-update ECO record";
 - hand-off views of both levels and both builds by make (`make handoff`,
-  document "Fulmar-EM integration notes"), written by release-1c and checked
-  by `scripts/check_handoff.py`;
+  document "Fulmar-EM integration notes"), written by release-2 and checked
+  by `scripts/check_handoff.py`; the notes' port budget figures by `make
+  handoff-figures` on the signed-off build;
 - `signoff/pending` is empty.
 
 Open:
-- the top at the head (release-2): `SIGNOFF PASS` with
-  `--release` on `fulmar_em` and `fulmar_em_eco`, the own checks of both
-  builds (floorplan, SLVT share, scan shift, gate-level four-state runs,
-  flat timing) and the hand-off views of both builds; `make signoff
-  SIGNOFF_ARGS=--release` goes on from the top's sign-off and ECO, since
-  the stamps keep every stage before them;
-- release 1.0 rests on release-1c, whose build came from empty over three
-  runs of the same clone; the single run from empty at e92e588 (release-1d)
-  was stopped before the top ECO's sign-off;
+- release 1.1 rests on release-2, whose build came from empty over two
+  sessions of one working tree; no single run from empty at the release
+  commit has been made;
 - the reference model leaves `INJECT` bit 2 set across a clear, while the
   RTL, as the specification says, spends it on the clear's shadow write; no
   test writes bit 2 before a clear, so the bench does not see the
@@ -155,10 +134,23 @@ Open:
   fix and trial");
 - the top's flow repair round aims its slew repair at the libraries'
   320 ps for every net, not at a partition pin's 150 ps (the placement
-  stage's pin buffers meet that limit, and the signed-off top needed no
-  round);
+  stage's pin buffers meet that limit; release-2's top ran one round, and
+  its sign-off found no slew over a limit);
+- the top's setup margin is small: +0.3 ps at SS in sign-off, +4.0 ps on
+  the paths into the partitions in flat timing, and +1.9 ps in the ECO
+  build's sign-off, each on a shadow memory's read path (the memory's
+  view is typical only, derated by 10%, so the figure is an estimate); the
+  ECO build's clock pin slew at TT is 58.5 ps against 60 ps;
+- the kit-update ECO's Vt passes and its round judge their changes by the
+  timer's estimate of the nets they touch and only then on an extraction;
+  the closing passes stop after three, and the stage writes its database
+  whatever the figures, leaving the verdict to sign-off;
 - the top's detailed routing did not repeat at the same input and thread
   count in clean-1 (clean-2 and release-1b gave the same database);
+- in release-2 the partition's repair stage wrote the congestion report of
+  its second round under a garbled file name in the working folder, not as
+  `11_eco_congestion_2.rpt` under `build/fulmar_shard/reports/`; the stage
+  reads no such report, and the file was deleted by hand;
 - power, IR drop and every path through a memory rest on the memories'
   typical-only views, derated by 10%, and are estimates.
 
@@ -192,7 +184,8 @@ exactly; `THREADS` sets only the checks' threads.
 
 `make final-LEVEL` stops at the GDS, `make picture-LEVEL` draws a level's
 layout, `make congestion-picture-fulmar_em` the top's global-route usage, and
-`make handoff` writes the hand-off views of both levels (document "Fulmar-EM integration notes").
+`make handoff` writes the hand-off views of both levels (document "Fulmar-EM integration notes"),
+and `make handoff-figures` measures the notes' port budget figures on them.
 `make kit-update` builds the late kit update under `build/kit_update`.
 In the clean build clean-2 the partition took 1 hour 44 minutes from
 synthesis to its views, with the top's synthesis and a CI run beside it, and
@@ -212,8 +205,11 @@ the sign-offs and checks of the signed-off build, the ECO of both levels
 release-2, from an empty `build/`, the partition took 1 hour 24 minutes
 from synthesis to its views, and its two sign-offs 9 and 14 minutes
 beside the top's stages; the top took 35 minutes from its floorplan to the
-end of global routing and 2 hours 49 minutes of detailed routing at 12
-threads (peak 22.2 GB).
+end of global routing, 2 hours 49 minutes of detailed routing at 12
+threads (peak 22.2 GB) and 48 minutes for its repair and finish stages; its
+sign-off took 38 minutes at `-j 8`, the own checks 25 minutes, its
+kit-update ECO about 47 minutes at 12 threads (peak 25.2 GB, the third start),
+and the ECO's sign-off 40 minutes.
 
 The project needs these tools, which it uses where they are installed and
 does not carry: the `signoff` command (the project's sign-off; only SIGNOFF
@@ -232,7 +228,7 @@ KLayout and Python 3.
 | `flow/` | synthesis script and the OpenROAD stages of each level |
 | `eco/` | the late kit update: the updated kit by script, the banned-cell count and the ECO script; outside the build and CI, the scratch scripts `scratch_top_round.tcl` and `scratch_round_timing.tcl`, which ran on run top-route-5's routed top at commit c8abb7b, and `show_capacitance.tcl`, which ran on the signed-off partition at commit aef7ebb |
 | `mk/` | make rules for the hand-off views and the ECO build, included by the Makefile |
-| `scripts/` | the project's own checks (floorplan, SLVT share, scan shift simulation, flat timing, hand-off views) and the pictures |
+| `scripts/` | the project's own checks (floorplan, SLVT share, scan shift simulation, flat timing, hand-off views), the integration notes' hand-off figures and the pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, design review |
