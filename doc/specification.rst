@@ -691,15 +691,17 @@ far copies share the trunk's first buffers, and all the top's registers
 share the trunk below their tree.
 
 No offset between the levels is intended: the far copies' registers are
-balanced to the top's. In the clean build clean-2 the top's registers take
-``core_clk`` at a mean of 530.1 ps at SS, 407.1 ps at TT and 336.5 ps at FF
-(sign-off's sessions, clock pin driven by ``BUFx2_ASAP7_75t_R``); the
-partition's own registers arrive 246.1, 187.4 and 152.9 ps after its clock
-pin (its views, route-6), and at the clock tree stage the four copies' pin
-arrival plus that latency lay -0.7 to +8.6 ps from the top's registers at
-SS and -8.6 to -2.6 ps at FF. Flat timing of clean-2 reads the paths into
-the partitions within 1 ps of the top's own sign-off (run record "Flat
-timing across the hierarchy", section "Seventh run").
+balanced to the top's. In the release run release-2 the top's registers
+take ``core_clk`` at a mean of 534.5 ps at SS, 410.7 ps at TT and 339.3 ps
+at FF (sign-off's sessions, clock pin driven by ``BUFx2_ASAP7_75t_R``, by
+``make handoff-figures``); the partition's own registers arrive 246.1,
+187.4 and 152.9 ps after its clock pin (its views, route-6), and at the end
+of the clock tree stage the four copies' pin arrival plus that latency lay
++0.5 to +9.5 ps from the top's registers at SS and -6.5 to -0.8 ps at FF
+(the stage's log). Flat timing of release-2 agrees with the top's own
+sign-off within half a picosecond at every corner and mode, and reads the
+paths into the partitions at +4.0 ps at SS (run record "Flat timing across
+the hierarchy", section "Eighth run (release-2)").
 
 The partitions had been sinks of the tree builder's macro tree, beside the
 clock gates. It balanced each one's pin arrival plus the view's latest
